@@ -1,0 +1,352 @@
+Chert-CAC plan
+==============
+
+Chert-CAC corrects lateral chromatic aberration and restores red and blue
+detail from green in one vertical stripe of the ISP. It takes linear RGB after
+demosaic, 10 bits a channel and one pixel a cycle, in stripes of 512 pixels
+that include four pixels of overlap on each side. Red and blue are shifted by
+a per-pixel offset that is interpolated from a coarse grid, and green
+high-frequency detail is added to the shifted channels where their edges
+agree with green. The block is one flat hard macro on ASAP7, closed at 889 ps
+(1.125 GHz) at the SS corner, and it is placed twice in the ISP, once in each
+pipe.
+
+The ports, stream rules, packets and registers are given in the Chert-CAC
+interface document. This plan gives the arithmetic, the units and their
+boundaries, the memories, the pipeline, the clocking, reset and test, the
+floorplan and the sizes that follow from them.
+
+The sizing parameter ``RANGE`` is the offset limit in whole pixels. It is 3,
+and 2 is accepted. The figures below are for ``RANGE`` = 3, with the general
+form where it differs.
+
+Function
+--------
+
+Notation
+~~~~~~~~
+
+All arithmetic is on integers. ``a >> k`` is an arithmetic shift right, which
+rounds towards minus infinity. Every narrowing rounds half up, which is
+written ``rnd(a, k) = (a + 2^(k-1)) >> k``. ``clamp(a, lo, hi)`` is
+``min(max(a, lo), hi)``.
+
+For a frame of H lines, output pixel (r, c) has row r in 0..H-1 and stripe
+column c in 0..511. R(r, c), G(r, c) and B(r, c) are the input channels.
+
+Edge rules
+~~~~~~~~~~
+
+The frame columns that lie in the stripe are the stripe columns
+``lo = max(0, -x0)`` to ``hi = min(511, W - 1 - x0)``, where W is the frame
+width (8192 if the register holds 0). A pixel with ``lo <= c <= hi`` is
+inside the frame. A pixel outside the frame is output unchanged, with all
+three channels equal to the input pixel (r, c).
+
+For a pixel inside the frame, every input sample (t, s) that the arithmetic
+below reads is taken at row ``clamp(t, 0, H-1)`` and column
+``clamp(s, lo, hi)``. Every such sample lies within rows r-RANGE-1 to
+r+RANGE+2 and columns c-RANGE-1 to c+RANGE+2, which is the window that the
+hardware holds.
+
+Grid interpolation
+~~~~~~~~~~~~~~~~~~
+
+The grid has 16 by 10 nodes at 256-pixel spacing. Node (i, j) holds four
+signed 8-bit offsets in 1/16 pixel: red dx, red dy, blue dx and blue dy. For
+pixel (r, c):
+
+::
+
+    X  = clamp(x0 + c, 0, 3840)          Y  = clamp(r, 0, 2304)
+    i  = min(X >> 8, 14)                 j  = min(Y >> 8, 8)
+    fx = X - 256 i                       fy = Y - 256 j          (0..256)
+
+For each of the four offsets, with node values o(i, j):
+
+::
+
+    top    = o(i, j)   (256 - fx) + o(i+1, j)   fx
+    bottom = o(i, j+1) (256 - fx) + o(i+1, j+1) fx
+    v      = top (256 - fy) + bottom fy
+    d      = clamp(rnd(v, 16), -16 RANGE, 16 RANGE)
+
+If the grid-valid flag is clear, every d is 0. Each offset d splits into an
+integer part ``n = d >> 4`` (-RANGE..RANGE) and a fraction ``f = d & 15``.
+The corrected red at (r, c) samples input red at (r + dy, c + dx), and blue
+likewise with its own offsets.
+
+Resampling
+~~~~~~~~~~
+
+For red, with integer parts (ny, nx) and fractions (fy, fx), the 3x3 patch
+P(u, v) for u, v in -1..1 is
+
+::
+
+    a = r + ny + u          b = c + nx + v
+    P(u, v) = rnd( R(a, b)     (16 - fx) (16 - fy) + R(a, b+1)   fx (16 - fy)
+                 + R(a+1, b)   (16 - fx) fy        + R(a+1, b+1) fx fy , 8)
+
+with every sample clamped by the edge rules. P(0, 0) is the shifted red
+sample. The patch needs exactly the 4x4 window of rows r+ny-1..r+ny+2 and
+columns c+nx-1..c+nx+2. The blue patch Q is formed the same way from blue
+with the blue offsets. Both lie in 0..1023 without a clamp.
+
+Green detail
+~~~~~~~~~~~~
+
+With the binomial weights ``k = (1, 4, 6, 4, 1)`` for offsets -2..2:
+
+::
+
+    L = rnd( sum over u, v in -2..2 of k(u) k(v) G(r+u, c+v) , 8)
+    D = G(r, c) - L                                  (-1023..1023)
+
+with every green sample clamped by the edge rules.
+
+Weights
+~~~~~~~
+
+The gradients of a 3x3 patch S are ``gx(S) = S(0, 1) - S(0, -1)`` and
+``gy(S) = S(1, 0) - S(-1, 0)``. The green patch is G(r+u, c+v) for u, v in
+-1..1, clamped. For red:
+
+::
+
+    m  = |gx(P) - gx(G)| + |gy(P) - gy(G)|           (0..4092)
+    k  = min(m >> shift, 15)
+    w  = weight[k]                                   (0..255, in 1/128)
+
+and blue the same with Q.
+
+Output
+~~~~~~
+
+For red:
+
+::
+
+    s   = P(0, 0) + rnd(w D, 7)
+    lo  = min over the patch of P - margin
+    hi  = max over the patch of P + margin
+    out = clamp(clamp(s, lo, hi), 0, 1023)
+
+and blue the same with Q. Green is G(r, c) unchanged. ``rnd(w D, 7)`` lies in
+-2038..2038, so s needs 13 bits with sign.
+
+Memories
+--------
+
+============= ================= ======== =====================================
+Memory        Macro             Count    Content
+============= ================= ======== =====================================
+line store    fakeram_256x64    2R + 3   one stripe line each; word k holds
+                                         pixels 2k (bits [29:0]) and 2k+1
+                                         (bits [59:30])
+grid          fakeram7_256x32   1        node n at address n, 160 words,
+                                         bits {blue dy, blue dx, red dy,
+                                         red dx} from [31:24] to [7:0]
+============= ================= ======== =====================================
+
+Both macros sit behind wrappers, ``cac_line_ram`` and ``cac_grid_ram``, which
+also gate the macro's clock with its access enable. The macros' Liberty views
+are typical only, so every slack through them is an estimate and is derated
+by 10%.
+
+Row r of a frame is stored in line macro ``r mod (2R+3)``. The window needs
+rows r-R-1 to r+R+2, which is 2R+4 rows: 2R+3 from the macros and the live
+input line. Output row r is therefore produced while input row r+R+2 arrives,
+R+2 columns behind it.
+
+Every line macro makes at most one access a pipeline advance. At the advance
+that inserts an even column 2k into the window, all macros are read at
+address k+1, so that the pair for columns 2k+2 and 2k+3 is ready for the next
+even insert. At the advance that inserts an odd column 2k+1, the macro that
+holds the oldest row is written at address k with the live pair (2k, 2k+1).
+The oldest row at address k+1 is therefore read before it is overwritten.
+The read for column pair 0 of a line is made at the insert of column 510 of
+the previous line, and once more whenever the window is idle between frames.
+
+The fakeram models drive their read data unknown after a clock edge without
+an access, so read data is valid for one cycle only. A staging register beside
+each macro's pins captures it in the cycle after every read, through a clock
+gate of its own that does not depend on ``pipe_en``. At the even insert, the
+odd pixel of the pair moves to a second register, because the next read
+overwrites the staging register before the odd column is inserted.
+
+The grid memory is written only by grid packets and read only by the grid
+interpolator while a frame is open or in flight.
+
+Pipeline
+--------
+
+The whole datapath advances on one enable, ``pipe_en``. An advance inserts one
+live column into the window: an input pixel, a repeated pixel that completes
+a line, or a flush column after the frame has closed. Every advance carries
+a tag with the output position that it produces. ``pipe_en`` is true when an
+input pixel is waiting (or a repetition, flush or drain is running) and the
+output buffer has room for all that can reach it before the enable can fall.
+It is computed one cycle ahead from registered occupancies and is itself a
+register, replicated once for each floorplan region.
+
+====== ===== ================= ==============================================
+Stage  Cycle Unit              Work
+====== ===== ================= ==============================================
+IN1    1     cac_input         input buffer
+IN2    2     cac_input         position counters, packet decode, tag
+WIN    3     cac_window        column insert; selects for G1 and G2
+G1     4     cac_gather        row select with rotation and row clamps
+G2     5     cac_gather        column select with column clamps
+RS1    6     cac_resample      horizontal interpolation
+RS2    7     cac_resample      vertical interpolation
+RS3    8     cac_resample      rounding; green low-pass in parallel
+DT1    9     cac_detail        gradients, patch ranges, detail
+DT2    10    cac_detail        mismatch and weight
+DT3    11    cac_detail        product
+DT4    12    cac_detail        rounding
+OUT1   13    cac_output        sum and clamp
+OUT2   14    cac_output        output register, pass-through of pixels
+                               outside the frame
+OB     15    cac_output        output buffer
+====== ===== ================= ==============================================
+
+Every pipeline register loads only on ``pipe_en`` and its own stage's valid
+bit, through a clock gate. The multiplier operands therefore hold still on
+idle and invalid cycles, and no separate isolation gates are added.
+
+Output position p in raster order (r·512 + c) is produced by the advance that
+inserts live position p + (R+2)·512 + (R+2), which is 2565 for ``RANGE`` = 3.
+When a frame closes, cac_input completes the last line if needed and then
+issues 2565 flush advances with no line writes. The window's rows past the
+last line then hold stale data, which the row clamps never select. After the
+flush the pipeline drains, with ``pipe_en`` true while any stage holds a
+valid pixel. The next word is accepted once the frame's last pixel has entered
+the output buffer.
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+The tag that cac_input places in its IN2 register with each advance has these
+fields:
+
+=============== ===== =======================================================
+Field           Width Meaning
+=============== ===== =======================================================
+live_valid      1     the register holds an advance
+live_pixel      30    the live column's pixel
+live_col        9     its stripe column
+live_write      1     the live pixel is written to the line store (not flush)
+live_bank       4     macro that holds the oldest row and takes the write,
+                      live row mod (2R+3)
+out_valid       1     the advance produces output pixel (out_row, out_col)
+out_col         9     output column
+rows_above      3     min(out_row, R+1)
+rows_below      3     min(H-1-out_row, R+2); R+2 while the frame is open
+cols_left       3     min(out_col - lo, R+1)
+cols_right      3     min(hi - out_col, R+2)
+inside          1     lo <= out_col <= hi
+out_sof         1     output marker
+out_eol         1     output marker
+out_eof         1     output marker
+=============== ===== =======================================================
+
+At an advance the window shifts left by one column and takes the live column
+into its newest slot. Window lane m (0..2R+2) holds line macro m's row and
+lane 2R+3 the live row. With the tag in the WIN register, window slot s
+(0..2R+3) holds column out_col - R - 1 + s, and lane ``(live_bank + e + R + 1)
+mod (2R+3)`` holds row out_row + e for e in -R-1..R+1, while the live lane
+holds row out_row + R + 2. Slots that belong to the previous line at the
+start of a line hold other rows, and the column clamps never select them.
+
+The grid interpolator works ahead of the datapath and is decoupled from it by
+a small queue. When a frame opens it starts at output (0, 0) and computes the
+offsets of each position in raster order, one a cycle, into the queue. The
+gather takes one entry for every tag with ``out_valid`` that enters the WIN
+register, and turns the offsets and the tag's clamps into one-hot selects in
+the same advance. The first output of a frame enters WIN 2565 advances after
+the frame opens, so the queue is full long before it is read. The
+interpolator keeps three node rows of the stripe's four node columns in
+registers and reads the next node row while the current ones are in use, so
+it never stops for the memory at a change of node row.
+
+Clocking, reset and test
+------------------------
+
+There is one clock, ``clk``. It enters at the west edge and runs east on a
+trunk along the strip's centre line to the middle of the logic, where it fans
+out. Clock gates (``cac_clock_gate``, an ICG cell whose test enable is
+``scan_en``) sit with the register groups that they drive, one group for
+each stage and region, so that each gated subtree is local and each enable
+comes from registers in the same region. The line and grid macros' clock pins
+are balanced with the registers around them.
+
+``rst_n`` is synchronized by two flops at the west edge (``cac_sync``) and
+distributed through registered copies, one for each region. Internal reset
+is synchronous, because ASAP7 scan flops have no reset pin, and only control
+state is reset. Each region's reset copy is ORed into the enable of every
+clock gate whose group holds reset flops, so that a reset acts through closed
+gates. ``pi_ready`` and ``po_valid`` are cleared from the synchronizer's
+output, the earliest copy, and released only after the last copy has
+released.
+
+The minimum reset length is 2 synchronizer cycles, 1 cycle of the copy tree,
+1 edge through a clock gate and 1 cycle for the last copy to reach the port
+registers, 5 cycles in all. The interface asks for 8, which leaves 3 cycles
+for the asynchronous assertion and margin.
+
+Scan uses eight chains stitched by placement, with the flops swapped to SDFH
+cells by script. In the ``shift`` mode the clock runs at 10 ns and every clock
+gate is open through ``scan_en``. The scan ports stand in the RTL from the
+start, with ``scan_out`` tied low until scan insertion, so the port list does
+not change.
+
+The block is flat, so flat timing across a hierarchy does not apply to it.
+
+Floorplan
+---------
+
+The outline is a 4:1 strip, long axis east-west, between the demosaic stage on
+the north and color correction on the south. Input pins sit on the north
+edge, output pins on the south edge, and clock, reset and scan on the west
+edge.
+
+The core area is the synthesized cell area plus the macro area, divided by
+the starting utilization of 53%. The macros take 9 x 16.72 x 42 + 8.36 x 42 =
+6,671 um². The first estimate of 6,500 um² of cells gives a core of about
+316 by 79 um. The synthesis figure replaces that estimate.
+
+The macros are 42 um tall and stay unrotated, because their supply rails are
+on M4 and must be crossed by M5 straps. They stand in one row against the
+north edge in two groups: five line macros west of a centre gap of about
+30 um, and four line macros and the grid macro east of it. Every macro's pin
+edge faces the centre (the west group is mirrored), with a channel of about
+8 um at each pin edge for the staging registers and the hold buffers that the
+macro pins need. The input pins and cac_input sit in the centre gap. Below the
+gap, in the band under the macros, lies the window and gather cluster, held
+compact by a placement region, with the resampler and detail units around it
+and cac_output at the south edge under it. The output pins are centred on the
+south edge. The grid interpolator and configuration sit at the east end by
+the grid macro, and the reset synchronizer and scan ends at the west end by
+their pins.
+
+Pins on the north and south edges are on M5, and on the west edge on M4.
+Signals route on M1 to M7. The supply grid has M1 and M2 followpins, M5 and
+M6 straps, and a mesh on M8 and M9 whose M9 straps are the block's supply
+pins. Static drop is at most 2% on each rail. Sign-off adds 2.0 mW to each
+line macro's Liberty power and 0.3 mW to the grid macro's, and the grid is
+sized for that sum.
+
+Sizes and budgets
+-----------------
+
+================================ ============================================
+Item                             Value
+================================ ============================================
+latency                          (R+2)·512 + (R+2) window lag + 15 stages =
+                                 2580 cycles at ``RANGE`` = 3, limit 2584
+flush                            2565 advances after the last line
+line macros                      2R+3 = 9
+window                           (2R+4) x (2R+4) = 10 x 10 pixels
+minimum reset length             8 cycles (5 needed)
+================================ ============================================
