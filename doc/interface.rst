@@ -57,7 +57,7 @@ Frames
 
 A frame is a sequence of lines of exactly 512 pixels, the stripe width. Pixel
 columns are counted from 0 by the input unit. The frame height is set by the
-markers alone and is at most 8191 lines. The output frame has the same
+markers alone and is at most 8191 lines. Taller frames are not supported. The output frame has the same
 geometry as the input frame, and output pixel (r, c) is computed from input
 pixels around (r, c).
 
@@ -187,6 +187,8 @@ only when a grid packet is complete. While it is clear, every offset is
 zero. After reset the flag is clear. A grid packet that is truncated,
 overlong or of the wrong count therefore leaves all offsets at zero until a
 complete grid packet arrives, whatever nodes it has already written.
+Whether a discarded grid packet writes the memory cannot be seen at the
+ports, and is left to the implementation.
 
 Resources shared by packets and frames
 --------------------------------------
@@ -252,7 +254,8 @@ Event                                     Cycles of ``clk``
 Words accepted after ``rst_n`` falls and before ``pi_ready`` falls are
 discarded. Reset clears every frame and packet in progress, the pipeline, the
 output buffer, the configuration (to the reset values above) and the
-grid-valid flag. The grid memory keeps its contents, but they are not used
+grid-valid flag. A word held after a closed frame (a first pixel or header
+that closed it) is discarded with the frame. The grid memory keeps its contents, but they are not used
 until a complete grid packet arrives. After reset the input discards words
 until a header or a first pixel, as described above, so the first word
 accepted after reset can be a header or a first pixel.

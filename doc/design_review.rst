@@ -1,0 +1,159 @@
+Chert-CAC design review
+=======================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives a failing case that the plan allowed, its severity,
+the change made or the reason for none, and the testbench run or flow run that
+covers it. Runs named ``test=...`` are runs of the top-level testbench.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - After ``pi_eof`` the plan ran only 2565 advances, so the last pixel
+       reached IN and stopped there, outputs (H-1, 499..511) and ``po_eof``
+       were never sent and the next frame was never accepted.
+     - high
+     - After the 2565 flush advances the pipeline drains while any stage holds
+       a valid pixel. ``pi_ready`` rises once the last pixel is in the output
+       buffer.
+     - ``test=workload`` (back-to-back frames), ``test=grid_config`` (last
+       frame followed by an idle upstream)
+   * - R2
+     - At half rate the read data of an even-column advance appears in a
+       cycle without an advance. A staging register on ``pipe_en`` missed it
+       and the window took X from all nine rows.
+     - high
+     - The staging register beside each macro captures in the cycle after
+       every read through its own clock gate. The odd pixel moves to a second
+       register at the even insert. The grid capture works the same way.
+     - ``test=half_rate``, ``test=even_stall``
+   * - R3
+     - Output (r, 0) was computed with the green 5x5 read straight from the
+       window, which then held columns 508..511 of the previous line.
+     - high
+     - The green 5x5 is selected through the same row and column clamps as
+       red and blue at G1 and G2.
+     - ``test=edges`` (ramps and steps at every border)
+   * - R4
+     - With ``po_ready`` low for one cycle, a buffer that pops on a registered
+       copy of ``po_ready`` dropped pixel P and sent P+1 twice.
+     - high
+     - The raw ``po_ready`` drives the output register's hold and the buffer's
+       read pointer beside the south pins. The registered copy feeds only the
+       occupancy behind ``pipe_en``, and the buffer has one more entry.
+     - ``test=output_toggle``, ``test=stalls``
+   * - R5
+     - A pixel accepted in cycle t cannot be seen by a ``pipe_en`` register
+       set in the same cycle, which adds one cycle of latency.
+     - medium
+     - The input takes two stages (IN1, IN2) with a two-entry buffer. The
+       latency is 2580 cycles against the limit of 2584.
+     - ``test=workload`` figure ``latency_cycles``
+   * - R6
+     - Reset cleared ``pipe_en`` at its first edge and closed every pipeline
+       clock gate, so valid bits and counters kept their values through
+       reset and stayed X from power-up.
+     - high
+     - Each region's reset copy is ORed into the enable of every gate whose
+       group holds reset flops. The minimum reset length counts the
+       synchronizer, the copy tree and one gated edge.
+     - ``test=reset``, the four-state reset simulation
+   * - R7
+     - A reset of Chert-CAC alone at row 1000, with the demosaic still
+       sending, made the rest of the frame parse as packets.
+     - high
+     - A header carries ``pi_sof`` and ``pi_eof`` together and states its
+       type and count. After reset the input discards words until a header or
+       a first pixel, and a packet takes effect only when it ends at its
+       count.
+     - ``test=reset``, ``test=malformed``
+   * - R8
+     - Stripe 0 of a 3840-pixel frame (x0 = -4) needed node column -1, and
+       stripe 7 (x0 = 3524) read node column 16, which aliases the next node
+       row. Frames over 2304 lines read unwritten addresses.
+     - high
+     - The position is clamped to 0..3840 by 0..2304 before the node split,
+       x0 is signed and a frame-width register sets the column clamp.
+     - ``test=edges``, the model's own cases for rows beyond 2304
+   * - R9
+     - With ``pi_ready`` reset from the same copy as the input unit, a word
+       could be accepted on the edge that cleared the input buffer, and was
+       lost.
+     - medium
+     - ``pi_ready`` and ``po_valid`` are cleared from the earliest reset copy
+       and released after the last.
+     - ``test=reset`` (a transfer offered in every cycle around the reset)
+   * - R10
+     - After power-up a grid packet wrote nodes 0..79 only, and a flag set by
+       any grid packet let later rows read never-written words.
+     - medium
+     - Offsets read as zero until a complete grid packet has arrived after
+       reset (see also S1).
+     - ``test=grid_config``
+   * - R11
+     - The locked ceiling of 100,000 cells lets the size check pass a netlist
+       of up to 150,000 cells, three times the plan.
+     - medium
+     - Not changed. The ceiling is twice the estimate because synthesis
+       settings alone move the count by half. The planned 50,000 is held by
+       the cell count of the first synthesis and by ``RANGE``.
+     - first synthesis, cell count in the README's target table
+   * - R12
+     - Sign-off adds the stated macro power to each macro's own Liberty
+       power, so drop is judged at about 5.15 mW a line macro, not 2.0.
+     - medium
+     - Not changed in the limits. The analysis is conservative, the grid is
+       sized for the sum, and each macro's clock is gated by its access
+       enable.
+     - ``signoff run`` groups power and ir at the first full run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - Grid A is in use when a grid packet for B stops after 100 of its 320
+       words. The grid memory has no shadow copy, so nodes 0..49 already hold
+       B, and a flag that only records a full write since reset lets the next
+       frame use a mixed grid.
+     - high
+     - Every grid header clears the grid-valid flag, and only a complete grid
+       packet sets it. Offsets are zero while it is clear. The interface
+       states this exception to the shadow-register rule.
+     - ``test=malformed`` (truncated grid packet), ``test=grid_config``
+   * - S2
+     - In stripe 7 of a 3840-pixel frame (x0 = 3524) the last frame column is
+       stripe column 315. Output column 400 would replicate column 315, which
+       has left the ten-column window, so the RTL could not match the model.
+     - high
+     - A pixel whose own position lies outside the frame is output unchanged.
+       Pixels inside the frame keep the clamps, which then always fall
+       within the window.
+     - ``test=edges`` (x0 = 3524, width 3840)
+   * - S3
+     - A frame closed by ``pi_sof`` at pixel (19, 99) mixed row 10 from the
+       line store into row 18 and never produced column 511 of its last line,
+       so ``po_eof`` was never sent.
+     - high
+     - A frame closed before column 511 first has its last line completed by
+       repeating its last pixel, with line writes, and only then flushes.
+       ``po_eol`` and ``po_eof`` are sent at column 511.
+     - ``test=malformed``
