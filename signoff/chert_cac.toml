@@ -1,0 +1,22 @@
+include = "signoff/chert_cac.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/chert_cac/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/chert_cac/base/6_final.odb"
+gds = "build/flow/results/asap7/chert_cac/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"

@@ -1,0 +1,246 @@
+`timescale 1ns/1ps
+
+module tb_input_driver
+  import tb_vectors_pkg::*;
+(
+  input  logic        clk,
+  input  logic        start,
+  output logic        rst_n,
+  output logic        pi_valid,
+  output logic [29:0] pi_data,
+  output logic        pi_sof,
+  output logic        pi_eol,
+  output logic        pi_eof,
+  input  logic        pi_ready,
+  input  logic        po_valid,
+  input  int          idle_marks,
+  output logic        done
+);
+
+  localparam int STALL_NONE = 0;
+  localparam int STALL_ALTERNATE = 1;
+  localparam int STALL_RANDOM = 2;
+
+  localparam int RESET_PHASE_PERCENT = 37;
+  localparam int IDLE_GRACE_CYCLES = 16;
+
+  // words that the input buffer may take after a line or frame ends
+  localparam int HOLDOFF_SLACK_WORDS = 2;
+
+  int stall_mode = STALL_NONE;
+  int stall_percent = 0;
+  int idle_count = 0;
+
+  vector_item_t history[$];
+
+  int unsigned last_transfer = 0;
+  int unsigned holdoff_end = 0;
+  int          holdoff_words = 0;
+
+  logic        valid_next = 1'b0;
+  logic [29:0] data_next = '0;
+  logic [2:0]  markers_next = '0;
+
+  // inputs change a fifth of a period after the edge, away from any race with the clock
+  always @(posedge clk) begin
+    #(period_ns * DRIVE_SKEW);
+    pi_valid = valid_next;
+    pi_data = data_next;
+    {pi_sof, pi_eol, pi_eof} = markers_next;
+  end
+
+  task automatic present(vector_item_t item);
+    valid_next <= 1'b1;
+    data_next <= item.data;
+    markers_next <= item.flags[2:0];
+  endtask
+
+  task automatic withdraw();
+    valid_next <= 1'b0;
+    markers_next <= '0;
+  endtask
+
+  task automatic gap(int cycles);
+    withdraw();
+    repeat (cycles) begin
+      @(posedge clk);
+      note_progress();
+    end
+  endtask
+
+  task automatic send(vector_item_t item);
+    present(item);
+    do
+      @(posedge clk);
+    while (pi_ready !== 1'b1);
+
+    note_progress();
+    last_transfer = cycle;
+    if (item.flags[3]) begin
+      if (load_start_ns == 0.0)
+        load_start_ns = $realtime;
+      input_cycles.push_back(cycle);
+    end
+
+    if (cycle <= holdoff_end) begin
+      holdoff_words++;
+      if (holdoff_words == HOLDOFF_SLACK_WORDS + 1)
+        fail($sformatf("%0d words accepted while a line or frame was completed, until cycle %0d",
+                       holdoff_words, holdoff_end));
+    end
+
+    withdraw();
+    case (stall_mode)
+      STALL_ALTERNATE: gap(1);
+      STALL_RANDOM: if ($urandom_range(99) < stall_percent) gap($urandom_range(8, 1));
+      default: ;
+    endcase
+  endtask
+
+  // the hold words stay offered while rst_n is low, and the caller offers its next word
+  // in the first cycle after rst_n rises
+  task automatic pulse_reset(int cycles, int phase_percent, vector_list_t hold);
+    real phase_ns;
+    int next;
+    int accepted;
+
+    phase_ns = period_ns * phase_percent / 100.0;
+    next = 0;
+    holdoff_end = 0;
+    if (hold.size() > 0)
+      present(hold[0]);
+    else
+      withdraw();
+
+    #(phase_ns);
+    rst_n = 1'b0;
+    accepted = 0;
+    repeat (cycles) begin
+      @(posedge clk);
+      note_progress();
+      if (pi_valid && pi_ready === 1'b1) begin
+        accepted++;
+        if (next + 1 < hold.size()) begin
+          next++;
+          present(hold[next]);
+        end
+      end
+    end
+    $display("reset at cycle %0d: %0d words taken after rst_n fell", cycle, accepted);
+
+    #(phase_ns);
+    rst_n = 1'b1;
+    @(posedge clk);
+    note_progress();
+    withdraw();
+  endtask
+
+  task automatic idle(int cycles);
+    bit reported;
+
+    idle_count++;
+    withdraw();
+    while (idle_marks < idle_count)
+      @(posedge clk);
+
+    repeat (IDLE_GRACE_CYCLES) begin
+      @(posedge clk);
+      note_progress();
+    end
+
+    reported = 0;
+    repeat (cycles) begin
+      @(posedge clk);
+      note_progress();
+      if (!reported && (pi_ready !== 1'b1 || po_valid !== 1'b0)) begin
+        fail($sformatf("idle upstream: pi_ready %b po_valid %b", pi_ready, po_valid));
+        reported = 1;
+      end
+    end
+  endtask
+
+  task automatic replay(int count);
+    vector_item_t item;
+
+    if (count > history.size()) begin
+      fail($sformatf("repeat of %0d words with %0d sent", count, history.size()));
+      count = history.size();
+    end
+
+    history = history[history.size() - count:$];
+    for (int j = 0; j < count; j++) begin
+      item = history[j];
+      item.flags[2] = 1'b0;
+      send(item);
+      history.push_back(item);
+    end
+  endtask
+
+  initial begin
+    vector_list_t hold;
+    vector_item_t item;
+    int k;
+
+    rst_n = 1'b0;
+    pi_valid = 1'b0;
+    pi_data = '0;
+    pi_sof = 1'b0;
+    pi_eol = 1'b0;
+    pi_eof = 1'b0;
+    done = 1'b0;
+
+    // power-on reset
+    wait (start);
+    repeat (8) @(posedge clk);
+    #(period_ns * RESET_PHASE_PERCENT / 100.0);
+    rst_n = 1'b1;
+    @(posedge clk);
+
+    k = 0;
+    while (k < stimulus.size()) begin
+      item = stimulus[k];
+      k++;
+      case (item.op)
+        "w": begin
+          send(item);
+          history.push_back(item);
+        end
+
+        "y": replay(item.first);
+
+        "g": gap(item.first);
+
+        "s": begin
+          stall_mode = item.first;
+          stall_percent = item.second;
+        end
+
+        "h": begin
+          holdoff_end = last_transfer + item.first;
+          holdoff_words = 0;
+        end
+
+        "i": idle(item.first);
+
+        "r": begin
+          hold.delete();
+          while (k < stimulus.size() && stimulus[k].op == "w") begin
+            hold.push_back(stimulus[k]);
+            k++;
+          end
+          if (k < stimulus.size() && stimulus[k].op == "e")
+            k++;
+          else
+            fail("reset hold words not closed by e");
+          pulse_reset(item.first, item.second, hold);
+        end
+
+        default: fail($sformatf("unknown stimulus directive %c", item.op));
+      endcase
+    end
+
+    withdraw();
+    done = 1'b1;
+  end
+
+endmodule
