@@ -44,12 +44,13 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=idle",
       "+test=half_rate",
       "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=output_toggle",
       "+test=even_stall",
       "+test=reset",

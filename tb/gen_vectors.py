@@ -511,6 +511,16 @@ def reset():
     fresh = noise_frame(vectors.rng, 3)
     vectors.reset(frame_words(fresh)[:12], phase=95)
     assert_passed_through(vectors.frame(fresh), fresh)
+
+    # the last word taken before reset is a first pixel, then a header
+    vectors.idle(20)
+    fresh = noise_frame(vectors.rng, 2)
+    vectors.reset(frame_words(fresh)[:1], phase=30)
+    assert_passed_through(vectors.frame(fresh), fresh)
+    vectors.idle(20)
+    vectors.reset(pack_config(1020, 3840, FULL_WEIGHTS, 1, 30)[:1], phase=65)
+    fresh = noise_frame(vectors.rng, 2)
+    assert_passed_through(vectors.frame(fresh), fresh)
     return vectors
 
 
@@ -565,6 +575,15 @@ def malformed():
     good = pack_config(2028, 3840, FULL_WEIGHTS, 3, 40)
     vectors.words(good)
     vectors.frame(scene(vectors.rng, 4))
+
+    # frames closed by pi_sof after a short line, after a long line, and by pi_eof on a short line
+    words = frame_words(scene(vectors.rng, 4))
+    vectors.words(words[:3 * LINE_WIDTH + 100] + [(words[3 * LINE_WIDTH + 100][0], 0, 1, 0)])
+    words = frame_words(scene(vectors.rng, 4))
+    vectors.words(words[:3 * LINE_WIDTH] + [(data, 0, 0, 0) for data, _, _, _ in words[3 * LINE_WIDTH:]])
+    vectors.words([(int(data), 0, int(k == 9), 0) for k, data in enumerate(vectors.rng.integers(0, 1 << 30, 10))])
+    words = frame_words(scene(vectors.rng, 4))
+    vectors.words(words[:3 * LINE_WIDTH + 200] + [(words[3 * LINE_WIDTH + 200][0], 0, 1, 1)])
 
     # headers that close a frame at a line end and in mid-line
     vectors.config(x0=1524, width=3840, weights=SOFT_WEIGHTS, shift=1, margin=12)
