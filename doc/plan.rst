@@ -211,6 +211,18 @@ OUT2   14    cac_output        output register, pass-through of pixels
 OB     15    cac_output        output buffer
 ====== ===== ================= ==============================================
 
+OUT1 registers the sums, both limits and the two clamp decisions, each
+decision computed as one comparison of the operands, and OUT2 applies the
+selects and the pass-through. Doing the whole clamp in OUT1 measured about
+860 ps at SS before placement.
+
+A word transferred at edge E is in IN1 at E and in IN2 at E+1. It reaches
+OUT2 at E+13, the port register at E+14 and is transferred at E+15, which
+with the window lag of 2565 gives the 2580 cycles. To keep the latency at
+that figure, ``pipe_en`` is computed from the input transfer of the current
+cycle, so ``pi_valid`` has a path into the ``pipe_en`` registers inside
+cac_input.
+
 Every pipeline register loads only on ``pipe_en`` and its own stage's valid
 bit, through a clock gate. The multiplier operands therefore hold still on
 idle and invalid cycles, and no separate isolation gates are added.
@@ -221,8 +233,28 @@ When a frame closes, cac_input completes the last line if needed and then
 issues 2565 flush advances with no line writes. The window's rows past the
 last line then hold stale data, which the row clamps never select. After the
 flush the pipeline drains, with ``pipe_en`` true while any stage holds a
-valid pixel. The next word is accepted once the frame's last pixel has entered
-the output buffer.
+valid pixel. After the drain there are two quiet cycles in which the line
+store reads pair 0 for the next frame. The next word is accepted once the
+frame's last pixel has entered the output buffer and those cycles have
+passed, so back-to-back frames keep the latency of 2580 cycles.
+
+Output buffer
+~~~~~~~~~~~~~
+
+The output buffer has three entries behind the ``po_*`` port register, four
+places in all. ``pipe_en`` for cycle k is set at the edge that starts cycle
+k, from the buffer level seen in cycle k-1. That level follows a registered
+copy of ``po_ready``, so it sees a port transfer one cycle late and can read
+one more than the true occupancy. Before the enable can fall, two more
+pixels can arrive: the one admitted by the enable of cycle k-1 and the one
+admitted by the enable of cycle k. At full rate the port register holds one
+pixel and the level reads two, because one transfer is not yet seen.
+Sustained full rate therefore needs one place for the pixel on the port, one
+for the pixel already committed, one for the pixel being admitted and one
+for the late transfer, four in all. The enable holds while the level plus
+the pixel entering is at most three. The raw ``po_ready`` drives only the
+port register's hold, the read pointer and the stored count, beside the
+south pins.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~
@@ -256,7 +288,11 @@ into its newest slot. Window lane m (0..2R+2) holds line macro m's row and
 lane 2R+3 the live row. With the tag in the WIN register, window slot s
 (0..2R+3) holds column out_col - R - 1 + s, and lane ``(live_bank + e + R + 1)
 mod (2R+3)`` holds row out_row + e for e in -R-1..R+1, while the live lane
-holds row out_row + R + 2. Slots that belong to the previous line at the
+holds row out_row + R + 2. Here ``live_bank`` must be the bank of row
+out_row + R + 2, the row that was live while output row out_row's columns
+entered the window. For the last R+2 output columns of a line the live row
+has already moved on to the next line, so cac_gather keeps the bank of R+2
+advances earlier and uses that. Slots that belong to the previous line at the
 start of a line hold other rows, and the column clamps never select them.
 
 The grid interpolator works ahead of the datapath and is decoupled from it by
@@ -282,7 +318,10 @@ comes from registers in the same region. The line and grid macros' clock pins
 are balanced with the registers around them.
 
 ``rst_n`` is synchronized by two flops at the west edge (``cac_sync``) and
-distributed through registered copies, one for each region. Internal reset
+distributed through registered copies, one for each region that holds reset
+flops (centre, east and south). The copies and the regional ``pipe_en``
+registers are kept apart in synthesis, which would otherwise merge equal
+registers. Internal reset
 is synchronous, because ASAP7 scan flops have no reset pin, and only control
 state is reset. Each region's reset copy is ORed into the enable of every
 clock gate whose group holds reset flops, so that a reset acts through closed
@@ -348,5 +387,6 @@ latency                          (R+2)·512 + (R+2) window lag + 15 stages =
 flush                            2565 advances after the last line
 line macros                      2R+3 = 9
 window                           (2R+4) x (2R+4) = 10 x 10 pixels
+output buffer                    3 entries behind the port register
 minimum reset length             8 cycles (5 needed)
 ================================ ============================================
