@@ -227,6 +227,9 @@ throughput                 one input and one output pixel a cycle inside a
                            frame
 pixel latency              2580 cycles from input transfer to output
                            transfer at full rate, limit 2584
+pipeline hold-up           output pixel p is transferred at most 19 cycles
+                           after the input (or flush advance) at p + 2565,
+                           when ``po_ready`` is high
 gap between frames         the closed frame's flush and drain, about 2580
                            cycles, before the next word is accepted
 grid interpolation lead    none visible at the ports

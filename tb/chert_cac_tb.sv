@@ -32,6 +32,7 @@ module chert_cac_tb;
   int          ready_mode;
   int          ready_percent;
   int          idle_marks;
+  int          pause_marks;
   logic        driver_done;
   logic        scoreboard_done;
 
@@ -56,18 +57,19 @@ module chert_cac_tb;
   );
 
   tb_input_driver driver (
-    .clk        (clk),
-    .start      (start),
-    .rst_n      (rst_n),
-    .pi_valid   (pi_valid),
-    .pi_data    (pi_data),
-    .pi_sof     (pi_sof),
-    .pi_eol     (pi_eol),
-    .pi_eof     (pi_eof),
-    .pi_ready   (pi_ready),
-    .po_valid   (po_valid),
-    .idle_marks (idle_marks),
-    .done       (driver_done)
+    .clk         (clk),
+    .start       (start),
+    .rst_n       (rst_n),
+    .pi_valid    (pi_valid),
+    .pi_data     (pi_data),
+    .pi_sof      (pi_sof),
+    .pi_eol      (pi_eol),
+    .pi_eof      (pi_eof),
+    .pi_ready    (pi_ready),
+    .po_valid    (po_valid),
+    .idle_marks  (idle_marks),
+    .pause_marks (pause_marks),
+    .done        (driver_done)
   );
 
   tb_output_scoreboard scoreboard (
@@ -83,6 +85,7 @@ module chert_cac_tb;
     .ready_mode    (ready_mode),
     .ready_percent (ready_percent),
     .idle_marks    (idle_marks),
+    .pause_marks   (pause_marks),
     .done          (scoreboard_done)
   );
 

@@ -14,6 +14,7 @@ module tb_input_driver
   input  logic        pi_ready,
   input  logic        po_valid,
   input  int          idle_marks,
+  input  int          pause_marks,
   output logic        done
 );
 
@@ -30,6 +31,7 @@ module tb_input_driver
   int stall_mode = STALL_NONE;
   int stall_percent = 0;
   int idle_count = 0;
+  int pause_count = 0;
 
   vector_item_t history[$];
 
@@ -159,6 +161,23 @@ module tb_input_driver
     end
   endtask
 
+  // the scoreboard counts transfers at the edge, so the count is read half a cycle later,
+  // and the next word is then presented at an edge like after any other gap
+  task automatic pause(int cycles);
+    pause_count++;
+    withdraw();
+    while (cycle < last_transfer + cycles) begin
+      @(posedge clk);
+      note_progress();
+    end
+
+    @(negedge clk);
+    if (pause_marks < pause_count)
+      fail($sformatf("upstream pause %0d: output not caught up %0d cycles after the last transfer", pause_count,
+                     cycles));
+    @(posedge clk);
+  endtask
+
   task automatic replay(int count);
     vector_item_t item;
 
@@ -221,6 +240,8 @@ module tb_input_driver
         end
 
         "i": idle(item.first);
+
+        "c": pause(item.first);
 
         "r": begin
           hold.delete();

@@ -15,6 +15,7 @@ module tb_output_scoreboard
   output int          ready_mode,
   output int          ready_percent,
   output int          idle_marks,
+  output int          pause_marks,
   output logic        done
 );
 
@@ -37,6 +38,7 @@ module tb_output_scoreboard
     ready_mode = 0;
     ready_percent = 0;
     idle_marks = 0;
+    pause_marks = 0;
     done = 1'b0;
   end
 
@@ -45,6 +47,7 @@ module tb_output_scoreboard
       case (expected[pointer].op)
         "p": in_prefix = 1;
         "i": idle_marks++;
+        "c": pause_marks++;
         "m": begin
           ready_mode = expected[pointer].first;
           ready_percent = expected[pointer].second;
