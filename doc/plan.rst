@@ -199,12 +199,13 @@ WIN    3     cac_window        column insert; selects for G1 and G2
 G1     4     cac_gather        row select with rotation and row clamps
 G2     5     cac_gather        column select with column clamps
 RS1    6     cac_resample      horizontal interpolation
-RS2    7     cac_resample      vertical interpolation
-RS3    8     cac_resample      rounding; green low-pass in parallel
+RS2    7     cac_resample      vertical interpolation, carry-save
+RS3    8     cac_resample      final add and rounding; green low-pass in
+                               parallel
 DT1    9     cac_detail        gradients, patch ranges, detail
-DT2    10    cac_detail        mismatch and weight
-DT3    11    cac_detail        product
-DT4    12    cac_detail        rounding
+DT2    10    cac_detail        mismatch and one-hot table index
+DT3    11    cac_detail        weight and partial products
+DT4    12    cac_detail        sum and rounding
 OUT1   13    cac_output        sum and clamp
 OUT2   14    cac_output        output register, pass-through of pixels
                                outside the frame
@@ -304,7 +305,11 @@ the same advance. The first output of a frame enters WIN 2565 advances after
 the frame opens, so the queue is full long before it is read. The
 interpolator keeps three node rows of the stripe's four node columns in
 registers and reads the next node row while the current ones are in use, so
-it never stops for the memory at a change of node row.
+it never stops for the memory at a change of node row. Along a line it adds
+a slope for each position instead of multiplying, which gives exactly the
+value of the formula. The start values of each line take about 200 of its
+512 cycles with a multiplier that handles one bit a cycle. The queue has two
+entries, enough for one pop a cycle.
 
 Clocking, reset and test
 ------------------------

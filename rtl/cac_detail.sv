@@ -333,7 +333,10 @@ module cac_detail (
 
   always_ff @(posedge shared_clock_2) begin
     detail_2 <= detail_1;
+
+    // three times the detail for the radix-4 digits
     triple_2 <= 13'(detail_1) + (13'(detail_1) <<< 1);
+
     centre_2 <= centre_1;
     marks_2 <= marks_1;
   end

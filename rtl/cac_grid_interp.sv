@@ -24,7 +24,7 @@ module cac_grid_interp #(
   output logic [31:0] ram_write_data
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 2;
   localparam logic signed [8:0] UPPER_LIMIT = 9'(16 * RANGE);
   localparam logic signed [8:0] LOWER_LIMIT = -UPPER_LIMIT;
   localparam logic [3:0] FETCH_DONE = 4'd12;
@@ -450,6 +450,8 @@ module cac_grid_interp #(
   end
 
   // offset queue, head at entry 0
+  // Two entries hold one pop a cycle, because a position is issued in every cycle in which the
+  // queue is not full and the next row is always set up before the current one ends.
   assign push = issue;
   assign pop = offset_pop & queue_valid[0];
 

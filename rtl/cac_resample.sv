@@ -67,44 +67,44 @@ module cac_resample #(
     return {carry, 1'b0, first ^ second ^ third};
   endfunction
 
-  function automatic logic [35:0] compress_five(input logic [17:0] rows [5]);
+  function automatic logic [35:0] compress_five(input logic [89:0] rows);
     logic [35:0] first;
     logic [35:0] second;
-    first = compress(rows[0], rows[1], rows[2]);
-    second = compress(first[17:0], first[35:18], rows[3]);
-    return compress(second[17:0], second[35:18], rows[4]);
+    first = compress(rows[17:0], rows[35:18], rows[53:36]);
+    second = compress(first[17:0], first[35:18], rows[71:54]);
+    return compress(second[17:0], second[35:18], rows[89:72]);
   endfunction
 
-  function automatic logic [35:0] compress_six(input logic [17:0] rows [6]);
+  function automatic logic [35:0] compress_six(input logic [107:0] rows);
     logic [35:0] first;
     logic [35:0] second;
     logic [35:0] third;
-    first = compress(rows[0], rows[1], rows[2]);
-    second = compress(rows[3], rows[4], rows[5]);
+    first = compress(rows[17:0], rows[35:18], rows[53:36]);
+    second = compress(rows[71:54], rows[89:72], rows[107:90]);
     third = compress(first[17:0], first[35:18], second[17:0]);
     return compress(third[17:0], third[35:18], second[35:18]);
   endfunction
 
   // left (16 - f) + right f, as one row for each fraction bit
   function automatic logic [13:0] blend_pixel(input logic [9:0] left, input logic [9:0] right, input logic [3:0] fraction);
-    logic [17:0] rows [5];
+    logic [89:0] rows;
     logic [35:0] reduced;
-    rows[0] = 18'(left);
+    rows[17:0] = 18'(left);
     for (int i = 0; i < 4; i++)
-      rows[i + 1] = 18'(fraction[i] ? right : left) << i;
+      rows[18 * (i + 1) +: 18] = 18'(fraction[i] ? right : left) << i;
     reduced = compress_five(rows);
     return 14'(reduced[17:0] + reduced[35:18]);
   endfunction
 
   function automatic logic [13:0] binomial_pixel(input logic [49:0] taps);
-    logic [17:0] rows [6];
+    logic [107:0] rows;
     logic [35:0] reduced;
-    rows[0] = 18'(taps[9:0]);
-    rows[1] = 18'(taps[19:10]) << 2;
-    rows[2] = 18'(taps[29:20]) << 2;
-    rows[3] = 18'(taps[29:20]) << 1;
-    rows[4] = 18'(taps[39:30]) << 2;
-    rows[5] = 18'(taps[49:40]);
+    rows[17:0] = 18'(taps[9:0]);
+    rows[35:18] = 18'(taps[19:10]) << 2;
+    rows[53:36] = 18'(taps[29:20]) << 2;
+    rows[71:54] = 18'(taps[29:20]) << 1;
+    rows[89:72] = 18'(taps[39:30]) << 2;
+    rows[107:90] = 18'(taps[49:40]);
     reduced = compress_six(rows);
     return 14'(reduced[17:0] + reduced[35:18]);
   endfunction
@@ -118,21 +118,21 @@ module cac_resample #(
   endfunction
 
   function automatic logic [22:0] blend_row(input logic [13:0] upper, input logic [13:0] lower, input logic [3:0] fraction);
-    logic [17:0] rows [5];
-    rows[0] = 18'(upper);
+    logic [89:0] rows;
+    rows[17:0] = 18'(upper);
     for (int i = 0; i < 4; i++)
-      rows[i + 1] = 18'(fraction[i] ? lower : upper) << i;
+      rows[18 * (i + 1) +: 18] = 18'(fraction[i] ? lower : upper) << i;
     return partial_round(compress_five(rows));
   endfunction
 
   function automatic logic [22:0] binomial_row(input logic [69:0] taps);
-    logic [17:0] rows [6];
-    rows[0] = 18'(taps[13:0]);
-    rows[1] = 18'(taps[27:14]) << 2;
-    rows[2] = 18'(taps[41:28]) << 2;
-    rows[3] = 18'(taps[41:28]) << 1;
-    rows[4] = 18'(taps[55:42]) << 2;
-    rows[5] = 18'(taps[69:56]);
+    logic [107:0] rows;
+    rows[17:0] = 18'(taps[13:0]);
+    rows[35:18] = 18'(taps[27:14]) << 2;
+    rows[53:36] = 18'(taps[41:28]) << 2;
+    rows[71:54] = 18'(taps[41:28]) << 1;
+    rows[89:72] = 18'(taps[55:42]) << 2;
+    rows[107:90] = 18'(taps[69:56]);
     return partial_round(compress_six(rows));
   endfunction
 
