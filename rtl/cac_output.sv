@@ -65,6 +65,7 @@ module cac_output #(
   logic [POINTER_BITS:0]   stored;
   logic                    push;
   logic                    load;
+  logic                    marker_clk;
   logic                    transfer;
   logic                    transfer_last;
   logic [32:0]             port_word;
@@ -224,10 +225,27 @@ module cac_output #(
   );
 
   always_ff @(posedge port_clk) begin
-    po_sof  <= port_word[32];
-    po_eol  <= port_word[31];
-    po_eof  <= port_word[30];
     po_data <= port_word[29:0];
+  end
+
+  // markers are reset so that no control output is unknown after reset
+  cac_clock_gate marker_gate (
+    .clk         (clk),
+    .enable      (load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk) begin
+    if (rst) begin
+      po_sof <= 1'b0;
+      po_eol <= 1'b0;
+      po_eof <= 1'b0;
+    end else begin
+      po_sof <= port_word[32];
+      po_eol <= port_word[31];
+      po_eof <= port_word[30];
+    end
   end
 
   always_ff @(posedge clk) begin
