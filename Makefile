@@ -1,0 +1,110 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/flow
+RESULTS := $(BUILD)/results/asap7/chert_cac/base
+REPORTS := $(BUILD)/reports/asap7/chert_cac/base
+STAMPS := $(BUILD)/stamps
+export TMPDIR ?= /tmp
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on the command line. DFFHQx4 has no
+# scan twin, so every flop is mapped to DFFHQN and swapped for SDFH after synthesis.
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(BUILD) NUM_CORES=8 \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+# A stage is done when its stamp exists. The stamp is named by the hash of the stage's inputs and
+# of the stage before it, so an edit reruns the stage and everything after it, while a fresh
+# checkout beside an existing build folder resumes where the build stands.
+stage_hash = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c 1-16)
+SYNTH_HASH := $(call stage_hash,,$(sort $(wildcard rtl/*.sv)) flow/config.mk $(wildcard flow/constraints/*.sdc))
+FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl)
+PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),flow/scan_stitch.tcl flow/check_place.tcl scripts/check_floorplan.py)
+CTS_HASH := $(call stage_hash,$(PLACE_HASH),flow/post_cts.tcl)
+ROUTE_HASH := $(call stage_hash,$(CTS_HASH),)
+FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),)
+VIEWS_HASH := $(call stage_hash,$(FINAL_HASH),flow/views.tcl)
+
+.PHONY: synth floorplan place cts route final views signoff ci check-floorplan check-floorplan-bad clean
+
+synth: $(STAMPS)/synth.$(SYNTH_HASH)
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+place: $(STAMPS)/place.$(PLACE_HASH)
+cts: $(STAMPS)/cts.$(CTS_HASH)
+route: $(STAMPS)/route.$(ROUTE_HASH)
+final: $(STAMPS)/final.$(FINAL_HASH)
+views: $(STAMPS)/views.$(VIEWS_HASH)
+
+$(STAMPS)/synth.$(SYNTH_HASH):
+	rm -f $(STAMPS)/synth.*
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(STAMPS) && touch $@
+
+$(STAMPS)/floorplan.$(FLOORPLAN_HASH): $(STAMPS)/synth.$(SYNTH_HASH)
+	rm -f $(STAMPS)/floorplan.*
+	$(ORFS) run RUN_SCRIPT=flow/floorplan.py RUN_LOG_NAME_STEM=2_1_floorplan
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_write_def \
+		ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(RESULTS)/2_floorplan.def
+	touch $@
+
+# global placement, scan stitching and the checks that CI holds every change to
+$(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+	rm -f $(STAMPS)/place.*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=3_check_place
+	python3 scripts/check_floorplan.py --config flow/config.mk \
+		--floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_3_place_gp.def
+	touch $@
+
+$(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
+	rm -f $(STAMPS)/cts.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	touch $@
+
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
+	rm -f $(STAMPS)/route.*
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(STAMPS)/final.*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
+# hand-off views, each timing view written in a session with its corner alone
+$(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/final.$(FINAL_HASH)
+	rm -f $(STAMPS)/views.*
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
+	touch $@
+
+signoff: views
+	signoff run signoff/chert_cac.toml
+
+# what every landing must pass, within CI's time
+ci:
+	python3 model/test_model.py
+	python3 tb/gen_vectors.py --check
+	signoff run signoff/chert_cac.toml --only lock,design,bench,mutants --out build/signoff/ci_function -j 8
+	python3 scripts/reset_xcheck.py
+	$(MAKE) place
+	signoff run signoff/chert_cac.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early -j 8
+	python3 scripts/clock_gate_share.py $(RESULTS)/3_3_place_gp.odb
+	python3 scripts/slvt_share.py $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan-bad
+
+check-floorplan: place
+
+# The checker must refuse a floorplan that breaks its targets. A copy of the settings with a
+# routing layer too many and a copy of the placed design with one macro turned are given to it,
+# and this target fails unless the checker does.
+check-floorplan-bad: place
+	mkdir -p $(BUILD)/bad
+	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' flow/config.mk > $(BUILD)/bad/config.mk
+	sed '0,/fakeram_256x64 + FIXED ( \([0-9]*\) \([0-9]*\) ) FN/s//fakeram_256x64 + FIXED ( \1 \2 ) S/' \
+		$(RESULTS)/3_3_place_gp.def > $(BUILD)/bad/3_3_place_gp.def
+	! python3 scripts/check_floorplan.py --config $(BUILD)/bad/config.mk \
+		--floorplan $(RESULTS)/2_floorplan.def --placed $(BUILD)/bad/3_3_place_gp.def
+
+clean:
+	rm -rf $(BUILD)

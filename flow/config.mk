@@ -1,0 +1,55 @@
+export PLATFORM = asap7
+export DESIGN_NAME = chert_cac
+
+# sources, read from the project root
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = flow/constraints/flow.sdc
+# SDC_FILE is gone after synthesis, so the hooks find the constraints under this name
+export FLOW_SDC = flow/constraints/flow.sdc
+
+# line and grid macros, views from the platform
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# corners
+# the first flavour gives the flops, clock buffers and tie cells
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export ADDER_MAP_FILE =
+
+# floorplan, run by flow/floorplan.py
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.25
+export CORE_MARGIN = 2
+export MACRO_CENTRE_GAP = 30
+export MACRO_CHANNEL = 8
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# clock tree and repair
+# the port budgets follow the tree, so the SDC is read again after it and repair runs from there
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing and final report
+export OR_SEED = 1
+export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl

@@ -1,0 +1,10 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
+synthesis_script noabc,global placement,-68.6,-5058.9,,,,,
+synthesis_script stock,global placement,-16.3,-49.3,,,,7946,50536
+scan_enable_timing before,global placement,-19.6,-2472.7,,,,,
+scan_enable_timing after,global placement,21.1,0.0,,,,7956,50428
+first_clock_tree,clock tree,-1.5,-3.3,7.7,,,9707,67402
+window_cluster_fence,global placement,-118.6,-3380.7,,,,,
+window_cluster_fence no region,global placement,24.1,0.0,,,,7955,50523
+scan_chain_order by location,clock tree,1.6,0.0,-45.4,,,,
+scan_chain_order by clock gate,clock tree,0.1,0.0,7.0,,,8940,56689
