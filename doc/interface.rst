@@ -252,6 +252,9 @@ Event                                     Cycles of ``clk``
 ``po_valid`` low                          at most 4 rising edges
 ``rst_n`` rises to ``pi_ready`` high      at least 4 and at most 8 rising
                                           edges
+``rst_n`` falls to ``po_sof``, ``po_eol``
+and ``po_eof`` low                        at most 4 rising edges; they stay
+                                          low until the first output pixel
 ========================================= ===================================
 
 Words accepted after ``rst_n`` falls and before ``pi_ready`` falls are

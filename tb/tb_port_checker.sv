@@ -23,6 +23,7 @@ module tb_port_checker
   int  edges_since_rise = 0;
   bit  released = 1;
   bit  defined = 0;
+  bit  markers_cleared = 0;
 
   bit          holding = 0;
   logic [33:0] held = '0;
@@ -45,6 +46,7 @@ module tb_port_checker
           fail($sformatf("%0d edges after rst_n fell: pi_ready %b po_valid %b", edges_since_fall, pi_ready,
                          po_valid));
         defined = 1;
+        markers_cleared = 1;
       end
       edges_since_fall++;
     end else if (!released) begin
@@ -71,6 +73,14 @@ module tb_port_checker
       else if (po_valid && $isunknown({po_data, po_sof, po_eol, po_eof}))
         fail($sformatf("unknown output word %h markers %b%b%b", po_data, po_sof, po_eol, po_eof));
     end
+  end
+
+  // markers low from reset to the first output
+  always @(posedge clk) begin
+    if (po_valid === 1'b1)
+      markers_cleared = 0;
+    if (markers_cleared && {po_sof, po_eol, po_eof} !== 3'b000)
+      fail($sformatf("markers %b%b%b after reset before the first output", po_sof, po_eol, po_eof));
   end
 
   // stalled output holds
