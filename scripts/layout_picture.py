@@ -2,6 +2,7 @@ import argparse
 import glob
 import os
 import re
+import tempfile
 
 import klayout.db as db
 import klayout.lay as lay
@@ -81,7 +82,8 @@ top.shapes(die_layer).insert(db.DPath([die_box.p1, db.DPoint(die_box.right, die_
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-shapes_file = os.path.splitext(arguments.picture)[0] + ".oas"
+# the view reads layouts from files only
+shapes_file = os.path.join(tempfile.mkdtemp(), "picture.oas")
 layout.write(shapes_file)
 index = view.load_layout(shapes_file, True)
 view.clear_layers()
