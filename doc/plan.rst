@@ -357,8 +357,13 @@ edge.
 
 The core area is the synthesized cell area plus the macro area, divided by
 the starting utilization of 53%. The macros take 9 x 16.72 x 42 + 8.36 x 42 =
-6,671 um². The first estimate of 6,500 um² of cells gives a core of about
-316 by 79 um. The synthesis figure replaces that estimate.
+6,671 um². The first estimate of 6,500 um² of cells gave a core of about
+316 by 79 um. Synthesis at ``RANGE`` = 3 gives 51,618 cells of 7,139 um²,
+and the scan flops are swapped in before the core is sized, so the core is
+(7,139 + 6,671) / 0.53, about 27,670 um², and ``flow/floorplan.py`` makes it
+331.7 by 83.4 um inside a die of 335.4 by 87.2 um. The count is 3% above the
+planned 50,000 cells. ``RANGE`` = 2 was not synthesized. It stays at 3, the
+planned offset range, because the count is already near the plan.
 
 The macros are 42 um tall and stay unrotated, because their supply rails are
 on M4 and must be crossed by M5 straps. They stand in one row against the
