@@ -85,7 +85,7 @@ signoff: views
 ci:
 	python3 model/test_model.py
 	python3 tb/gen_vectors.py --check
-	signoff run signoff/chert_cac.toml --only lock,design,bench,mutants --out build/signoff/ci_function -j 8
+	signoff run signoff/chert_cac.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
 	python3 scripts/reset_xcheck.py
 	$(MAKE) place
 	signoff run signoff/chert_cac.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early -j 8

@@ -62,7 +62,7 @@ NumPy.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` after checking the tools |
-| `make ci` | model tests, vector check, `signoff run --only lock,design,bench,mutants`, the reset check, the flow through global placement with its checks, `signoff run --early` on the placed database, the clock-gate and SLVT shares, and the floorplan checker on a bad input |
+| `make ci` | model tests, vector check, `signoff run --only lock,design,bench,coverage,mutants`, the reset check, the flow through global placement with its checks, `signoff run --early` on the placed database, the clock-gate and SLVT shares, and the floorplan checker on a bad input |
 | `make place` | synthesis, floorplan and global placement with scan stitched |
 | `make cts`, `make route`, `make final` | the later stages |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
