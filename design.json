@@ -70,7 +70,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/constraints/func.sdc"
+      "flow/constraints/flow.sdc"
     ]
   },
   "goal": {

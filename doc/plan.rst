@@ -345,6 +345,20 @@ gate is open through ``scan_en``. The scan ports stand in the RTL from the
 start, with ``scan_out`` tied low until scan insertion, so the port list does
 not change.
 
+The chains are ordered by clock gate inside horizontal bands, so that
+neighbouring stages share a gated branch of the tree and the shift paths need
+few hold buffers. Each chain holds 1,233 or 1,234 flops and starts and ends
+at the west edge.
+
+The flow reads its own constraints (``flow.sdc``), which are the functional
+ones with ``scan_en`` left free, so that placement and repair also see the
+shift paths. There ``scan_en`` has a multicycle of 11 for setup, with its
+hold check kept at the launch edge. The reason is that ``scan_en`` changes
+only in the ``shift`` mode, whose 10 ns clock is 11.25 periods of 889 ps,
+and the sign-off constraints of the ``shift`` mode time exactly these paths
+at 10 ns. In ``func`` it is held low by case analysis. Neither sign-off
+constraint file carries the multicycle.
+
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
 Floorplan
@@ -372,9 +386,12 @@ north edge in two groups: five line macros west of a centre gap of about
 edge faces the centre (the west group is mirrored), with a channel of about
 8 um at each pin edge for the staging registers and the hold buffers that the
 macro pins need. The input pins and cac_input sit in the centre gap. Below the
-gap, in the band under the macros, lies the window and gather cluster, held
-compact by a placement region, with the resampler and detail units around it
-and cac_output at the south edge under it. The output pins are centred on the
+gap, in the band under the macros, lies the window and gather cluster, with
+the resampler and detail units around it and cac_output at the south edge
+under it. The placer keeps the cluster together without a region. An
+inclusive region is ignored by the global and detailed placers, and a fence
+around the cluster cost 143 ps of slack at global placement and failed
+detailed placement, so no region is set. The output pins are centred on the
 south edge. The grid interpolator and configuration sit at the east end by
 the grid macro, and the reset synchronizer and scan ends at the west end by
 their pins.

@@ -66,6 +66,14 @@ mutants, all modules     26 of 30     >= 26
 mutants, control logic   17 of 20     >= 14
 ======================== ============ ==========
 
+Gate-level simulation
+---------------------
+
+Every run also passes on the synthesized netlist, with cells from their
+Liberty views and no delays, from three random start states and from all
+ones (``signoff run --only gatesim`` on the netlist of commit c0a6523). The
+final netlist has not been simulated, because no routed database exists.
+
 Surviving mutants
 -----------------
 
