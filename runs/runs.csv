@@ -10,3 +10,4 @@ scan_chain_order by location,clock tree,1.6,0.0,-45.4,,,,
 scan_chain_order by clock gate,clock tree,0.1,0.0,7.0,,,8940,56689
 ci_place c0a6523,global placement,7.4,0.0,,,,8125,50786
 first_route,detailed route (stopped),-0.4,-0.4,10.0,0,3276,,
+second_route c0a6523,detailed route (stopped),-45.3,-365.0,10.0,0,3739,,

@@ -16,9 +16,10 @@ interpolator brown, input pink, configuration cyan, output olive, other cells
 grey, macros dark grey. The picture is drawn by `scripts/layout_picture.py`.
 
 The block is **not signed off**. The RTL is complete at full size and passes
-every testbench run. The flow has reached global placement at 889 ps with
-setup met, and a first clock tree and routing trial are recorded in `runs/`.
-No whole `signoff run` has been made yet.
+every testbench run. The flow meets setup at 889 ps after global placement.
+After the clock tree and global routing the horizontal interpolation misses
+by 45 ps, and detailed routing has not converged yet (`runs/second_route.rst`).
+No whole `signoff run` has been made.
 
 ## Targets
 
@@ -34,7 +35,7 @@ No whole `signoff run` has been made yet.
 | no unknown control output after reset | 0 | 0 | `scripts/reset_xcheck.py` at c0a6523 |
 | coverage, lines and branches | >= 90% | 99.3%, 96.9% | `signoff run --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants` |
-| hold at FF | >= 0 | not measured at sign-off | |
+| hold at FF | >= 0 | +10.0 ps after global routing, flow estimate | `runs/second_route.rst` |
 | static IR drop | <= 2% per rail | not measured | |
 | idle power | <= 15% of full load | not measured | |
 | half-rate power | <= 60% of full load | not measured | |
@@ -44,13 +45,22 @@ The verification figures and the surviving mutants are described in
 
 ## Open items
 
-* No routed database has passed sign-off. Clock skew between gated branches
-  is large (`runs/first_clock_tree.rst`), and the tree has to be rebuilt
-  before timing at the ports can meet sign-off's window.
+* No routed database is complete, so there is no GDS and no whole sign-off
+  run. Detailed routing was stopped after three passes with 3,739
+  violations.
+* Setup after global routing is -45.3 ps, TNS -365 ps, all in the
+  horizontal interpolation, where one fraction register drives twelve
+  blends. A copy of the register for each tap row is the planned change.
+* The clock tree spreads the register clocks over about 350 ps, and clock
+  gates sit early on the tree while their enables come from leaves
+  (`runs/first_clock_tree.rst`). The tree has to be rebuilt before the port
+  registers can meet sign-off's window.
 * IR drop, power at idle, half rate and full load, and timing with
   extracted parasitics at both corners have not been run.
+* The window and gather cluster has no placement region, because a fence
+  cost 143 ps and failed detailed placement (`runs/window_cluster_fence.rst`).
 * The scan shift simulation (`scripts/scan_shift.py`) passes on the placed
-  database but is not yet part of `make signoff`.
+  and clock-tree databases, but is not yet part of a make target.
 
 ## Use
 
