@@ -224,6 +224,15 @@ that figure, ``pipe_en`` is computed from the input transfer of the current
 cycle, so ``pi_valid`` has a path into the ``pipe_en`` registers inside
 cac_input.
 
+The fractions that G2 hands to RS1 drive every blend of their window: each
+horizontal fraction twelve and each vertical fraction nine. One register for
+each drove them through a buffer tree of about 300 ps, which was the worst
+path after global routing in the second route (runs/second_route.rst). G2
+therefore holds each horizontal fraction once for each of the four tap rows,
+and RS1 holds each vertical fraction once for each of the three output rows,
+so that every copy drives three blends. The copies are equal registers, which
+synthesis would merge into one: ``keep`` holds them apart.
+
 Every pipeline register loads only on ``pipe_en`` and its own stage's valid
 bit, through a clock gate. The multiplier operands therefore hold still on
 idle and invalid cycles, and no separate isolation gates are added.

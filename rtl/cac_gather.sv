@@ -42,9 +42,10 @@ module cac_gather #(
   output logic [16*10-1:0]          red_window,
   output logic [16*10-1:0]          blue_window,
   output logic [25*10-1:0]          green_window,
-  output logic [3:0]                red_fx,
+  // one copy of each horizontal fraction for each of the four tap rows, row r in bits 4r+3:4r
+  output logic [15:0]               red_fx,
   output logic [3:0]                red_fy,
-  output logic [3:0]                blue_fx,
+  output logic [15:0]               blue_fx,
   output logic [3:0]                blue_fy,
   output logic [29:0]               centre_pixel
 );
@@ -421,8 +422,25 @@ module cac_gather #(
 
   always_ff @(posedge g2_carry_clk) begin
     centre_pixel <= g1_centre;
-    {blue_fy, blue_fx, red_fy, red_fx} <= g1_fraction;
+    {blue_fy, red_fy} <= {g1_fraction[15:12], g1_fraction[7:4]};
     {g2_eof, g2_eol, g2_sof, g2_inside} <= g1_markers;
+  end
+
+  // Each horizontal fraction drives twelve blends in cac_resample, which placement spreads over the
+  // whole datapath, so it is held once for each tap row and each copy drives three. The copies are
+  // equal registers, which synthesis would merge: keep holds them apart.
+  for (genvar row = 0; row < 4; row++) begin : g_fraction_copy
+    logic [3:0] red_copy;
+    logic [3:0] blue_copy;
+
+    (* keep *)
+    always_ff @(posedge g2_carry_clk) begin
+      red_copy <= g1_fraction[3:0];
+      blue_copy <= g1_fraction[11:8];
+    end
+
+    assign red_fx[4 * row +: 4] = red_copy;
+    assign blue_fx[4 * row +: 4] = blue_copy;
   end
 
 endmodule

@@ -16,9 +16,10 @@ module cac_resample #(
   input  logic [159:0] red_window,
   input  logic [159:0] blue_window,
   input  logic [249:0] green_window,
-  input  logic [3:0]   red_fx,
+  // four copies, one for each tap row, row r in bits 4r+3:4r
+  input  logic [15:0]  red_fx,
   input  logic [3:0]   red_fy,
-  input  logic [3:0]   blue_fx,
+  input  logic [15:0]  blue_fx,
   input  logic [3:0]   blue_fy,
   input  logic [29:0]  centre_pixel,
   output logic         busy,
@@ -43,7 +44,7 @@ module cac_resample #(
   logic advance_3;
 
   logic [159:0] colour_window [2];
-  logic [3:0]   colour_fx [2];
+  logic [15:0]  colour_fx [2];
   logic [3:0]   colour_fy [2];
   logic [89:0]  colour_patch [2];
 
@@ -183,7 +184,7 @@ module cac_resample #(
     logic         colour_clock_2;
     logic         colour_clock_3;
     logic [167:0] horizontal_1;
-    logic [3:0]   fy_1;
+    logic [11:0]  fy_1;
     logic [206:0] vertical_2;
     logic [89:0]  patch_3;
 
@@ -199,11 +200,22 @@ module cac_resample #(
         for (int b = 0; b < 3; b++) begin
           horizontal_1[14 * (3 * a + b) +: 14] <= blend_pixel(colour_window[channel][10 * (4 * a + b) +: 10],
                                                                colour_window[channel][10 * (4 * a + b + 1) +: 10],
-                                                               colour_fx[channel]);
+                                                               colour_fx[channel][4 * a +: 4]);
         end
       end
+    end
 
-      fy_1 <= colour_fy[channel];
+    // the vertical fraction is held once for each of the three output rows that stage 2 blends,
+    // so that a register drives three blends rather than nine; keep stops synthesis merging them
+    for (genvar row = 0; row < 3; row++) begin : g_fy_copy
+      logic [3:0] copy;
+
+      (* keep *)
+      always_ff @(posedge colour_clock_1) begin
+        copy <= colour_fy[channel];
+      end
+
+      assign fy_1[4 * row +: 4] = copy;
     end
 
     cac_clock_gate u_gate_2 (
@@ -218,7 +230,7 @@ module cac_resample #(
         for (int b = 0; b < 3; b++) begin
           vertical_2[23 * (3 * a + b) +: 23] <= blend_row(horizontal_1[14 * (3 * a + b) +: 14],
                                                           horizontal_1[14 * (3 * a + b + 3) +: 14],
-                                                          fy_1);
+                                                          fy_1[4 * a +: 4]);
         end
       end
     end

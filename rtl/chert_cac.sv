@@ -101,9 +101,9 @@ module chert_cac #(
   logic [159:0] g2_red_window;
   logic [159:0] g2_blue_window;
   logic [249:0] g2_green_window;
-  logic [3:0]   g2_red_fx;
+  logic [15:0]  g2_red_fx;
   logic [3:0]   g2_red_fy;
-  logic [3:0]   g2_blue_fx;
+  logic [15:0]  g2_blue_fx;
   logic [3:0]   g2_blue_fy;
   logic [29:0]  g2_centre_pixel;
 
