@@ -18,12 +18,13 @@ stage_hash = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c 1-16)
 SYNTH_HASH := $(call stage_hash,,$(sort $(wildcard rtl/*.sv)) flow/config.mk $(wildcard flow/constraints/*.sdc))
 FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl)
 PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),flow/scan_stitch.tcl flow/check_place.tcl scripts/check_floorplan.py)
-CTS_HASH := $(call stage_hash,$(PLACE_HASH),flow/post_cts.tcl)
-ROUTE_HASH := $(call stage_hash,$(CTS_HASH),)
+CTS_HASH := $(call stage_hash,$(PLACE_HASH),flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl)
+ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/pre_grt.tcl)
 FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),)
 VIEWS_HASH := $(call stage_hash,$(FINAL_HASH),flow/views.tcl)
 
-.PHONY: synth floorplan place cts route final views signoff ci check-floorplan check-floorplan-bad clean
+.PHONY: synth floorplan place cts route final views signoff checks checks-bad ci check-floorplan \
+	check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad clean
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -78,8 +79,26 @@ $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/final.$(FINAL_HASH)
 	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
 	touch $@
 
+CHECKS := $(BUILD)/checks
+
+# the project's own checks on the final layout, each figure in $(CHECKS)/NAME.txt
+checks: final
+	mkdir -p $(CHECKS)
+	python3 scripts/check_floorplan.py --config flow/config.mk \
+		--floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_3_place_gp.def | tee $(CHECKS)/floorplan.txt
+	python3 scripts/reset_xcheck.py | tee $(CHECKS)/reset_xcheck.txt
+	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb | tee $(CHECKS)/scan_shift.txt
+	python3 scripts/clock_gate_share.py $(RESULTS)/6_final.odb | tee $(CHECKS)/clock_gate_share.txt
+	python3 scripts/slvt_share.py $(RESULTS)/6_final.odb | tee $(CHECKS)/slvt_share.txt
+	python3 scripts/power_ratio.py --odb $(RESULTS)/6_final.odb | tee $(CHECKS)/power_ratio.txt
+
+# Every run of a check goes on, so that one miss does not hide the others, and the target fails
+# at the end if the sign-off run or any check failed.
 signoff: views
-	signoff run signoff/chert_cac.toml
+	status=0; \
+	signoff run signoff/chert_cac.toml || status=1; \
+	$(MAKE) -k checks checks-bad || status=1; \
+	exit $$status
 
 # what every landing must pass, within CI's time
 ci:
@@ -91,7 +110,7 @@ ci:
 	signoff run signoff/chert_cac.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early -j 8
 	python3 scripts/clock_gate_share.py $(RESULTS)/3_3_place_gp.odb
 	python3 scripts/slvt_share.py $(RESULTS)/3_3_place_gp.odb
-	$(MAKE) check-floorplan-bad
+	$(MAKE) check-floorplan-bad check-shares-bad check-reset-bad
 
 check-floorplan: place
 
@@ -105,6 +124,36 @@ check-floorplan-bad: place
 		$(RESULTS)/3_3_place_gp.def > $(BUILD)/bad/3_3_place_gp.def
 	! python3 scripts/check_floorplan.py --config $(BUILD)/bad/config.mk \
 		--floorplan $(RESULTS)/2_floorplan.def --placed $(BUILD)/bad/3_3_place_gp.def
+
+# the project's checks, each given a bad input that it must refuse
+checks-bad: check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad
+
+# every cell turned SLVT, and every clock gate's enable left open
+check-shares-bad: place
+	mkdir -p $(BUILD)/bad
+	sed 's/_ASAP7_75t_[RL]\b/_ASAP7_75t_SL/g' $(RESULTS)/1_2_yosys.v > $(BUILD)/bad/slvt.v
+	! python3 scripts/slvt_share.py $(BUILD)/bad/slvt.v --work $(BUILD)/bad/slvt_share
+	sed 's/\.ENA([^)]*)/.ENA()/g' $(RESULTS)/1_2_yosys.v > $(BUILD)/bad/ungated.v
+	! python3 scripts/clock_gate_share.py $(BUILD)/bad/ungated.v --work $(BUILD)/bad/clock_gate_share
+
+# a copy of the RTL whose po_sof keeps its value through reset
+check-reset-bad:
+	rm -rf $(BUILD)/bad/reset && mkdir -p $(BUILD)/bad/reset
+	cp -r design.json rtl $(BUILD)/bad/reset/
+	sed -i "s/po_sof <= 1'b0;/po_sof <= po_sof;/" $(BUILD)/bad/reset/rtl/cac_output.sv
+	grep -q 'po_sof <= po_sof;' $(BUILD)/bad/reset/rtl/cac_output.sv
+	! python3 scripts/reset_xcheck.py --root $(BUILD)/bad/reset --work $(BUILD)/bad/reset/work
+
+# the final netlist with the scan input of one flop left open, which breaks its chain
+check-scan-bad: final
+	mkdir -p $(BUILD)/bad/scan
+	python3 -c "import sys; sys.path.insert(0, 'scripts'); import netlist; netlist.write_from_database('$(RESULTS)/6_final.odb', '$(BUILD)/bad/scan/final.v')"
+	sed '0,/\.SI([^)]*)/s//.SI()/' $(BUILD)/bad/scan/final.v > $(BUILD)/bad/scan/broken.v
+	! python3 scripts/scan_shift.py $(BUILD)/bad/scan/broken.v --work $(BUILD)/bad/scan/work
+
+# the full-rate run's activity given as the idle run's
+check-power-bad: final
+	! python3 scripts/power_ratio.py --odb $(RESULTS)/6_final.odb --check-bad --work $(BUILD)/bad/power
 
 clean:
 	rm -rf $(BUILD)

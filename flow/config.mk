@@ -45,11 +45,15 @@ export SCAN_CHAINS = 8
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # clock tree and repair
+# the tree's wire estimate and buffers are set in the hook, so that a change reruns only the tree
+export PRE_CTS_TCL = flow/pre_cts.tcl
 # the port budgets follow the tree, so the SDC is read again after it and repair runs from there
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing and final report
+# per-layer routing capacity, set in the hook so that placement does not read it
+export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
 export OR_SEED = 1
 export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl

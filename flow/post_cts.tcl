@@ -4,6 +4,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# macros and port registers to the mean register arrival at the slow corner (clock_balance.tcl)
+source flow/clock_balance.tcl
+::clock_balance::run slow
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
