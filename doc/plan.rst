@@ -323,13 +323,24 @@ entries, enough for one pop a cycle.
 Clocking, reset and test
 ------------------------
 
-There is one clock, ``clk``. It enters at the west edge and runs east on a
-trunk along the strip's centre line to the middle of the logic, where it fans
-out. Clock gates (``cac_clock_gate``, an ICG cell whose test enable is
-``scan_en``) sit with the register groups that they drive, one group for
-each stage and region, so that each gated subtree is local and each enable
-comes from registers in the same region. The line and grid macros' clock pins
-are balanced with the registers around them.
+There is one clock, ``clk``. It enters at the west edge. Clock gates
+(``cac_clock_gate``, an ICG cell whose test enable is ``scan_en``) sit with
+the register groups that they drive, one group for each stage and region, so
+that each gated subtree is local and each enable comes from registers in the
+same region. The tree builder hangs the gates on one upper tree and builds a
+branch below each, with BUFx4 to BUFx12 buffers and a BUFx24 root, and its
+wire estimate uses M5's resistance, because the tree's wires run on M4 to
+M7. With the stock estimate of the lowest layers the tree came out 600 ps
+deep.
+
+After the tree, ``flow/clock_balance.tcl`` puts delay buffers ahead of any
+line or grid macro's clock gate, and ahead of any register on a port path,
+whose clock arrives more than 15 ps before the mean register arrival at SS.
+A macro is clocked through its own gate, which drives its clock pin alone, so
+without this it could be clocked a branch's depth before the registers that
+read it, and each read bit would need that much hold delay. The registers on
+port paths must lie within 5% of the period of the mean, because the port
+budgets count from it.
 
 ``rst_n`` is synchronized by two flops at the west edge (``cac_sync``) and
 distributed through registered copies, one for each region that holds reset
@@ -381,10 +392,11 @@ edge.
 The core area is the synthesized cell area plus the macro area, divided by
 the starting utilization of 53%. The macros take 9 x 16.72 x 42 + 8.36 x 42 =
 6,671 um². The first estimate of 6,500 um² of cells gave a core of about
-316 by 79 um. Synthesis at ``RANGE`` = 3 gives 51,618 cells of 7,139 um²,
-and the scan flops are swapped in before the core is sized, so the core is
-(7,139 + 6,671) / 0.53, about 27,670 um², and ``flow/floorplan.py`` makes it
-331.7 by 83.4 um inside a die of 335.4 by 87.2 um. The count is 3% above the
+316 by 79 um. Synthesis at ``RANGE`` = 3 gives 50,987 standard cells of
+7,054 um². The scan flops are swapped in before the core is sized, which
+brings the cells to 7,911 um², so the core is (7,911 + 6,671) / 0.53, about
+27,513 um², and ``flow/floorplan.py`` makes it 330.9 by 83.2 um inside a die
+of 334.7 by 86.9 um (29,098 um²). The count is 2% above the
 planned 50,000 cells. ``RANGE`` = 2 was not synthesized. It stays at 3, the
 planned offset range, because the count is already near the plan.
 

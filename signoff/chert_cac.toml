@@ -33,9 +33,3 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, taken only by the two-flop synchronizer cac_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flops are chain stages and the tester holds rst_n high"
