@@ -1,3 +1,6 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/flow
 RESULTS := $(BUILD)/results/asap7/chert_cac/base
@@ -7,8 +10,11 @@ export TMPDIR ?= /tmp
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command line. DFFHQx4 has no
 # scan twin, so every flop is mapped to DFFHQN and swapped for SDFH after synthesis.
+# the thread counts are pinned, so that runs repeat exactly
+THREADS ?= 8
+ECO_THREADS ?= 14
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(BUILD) NUM_CORES=8 \
+	WORK_HOME=$(BUILD) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 # A stage is done when its stamp exists. The stamp is named by the hash of the stage's inputs and
@@ -21,9 +27,11 @@ PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),flow/scan_stitch.tcl flow/chec
 CTS_HASH := $(call stage_hash,$(PLACE_HASH),flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl)
 ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/pre_grt.tcl)
 FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),)
-VIEWS_HASH := $(call stage_hash,$(FINAL_HASH),flow/views.tcl)
+ECO_HASH := $(call stage_hash,$(FINAL_HASH),flow/eco.tcl)
+VIEWS_HASH := $(call stage_hash,$(ECO_HASH),flow/views.tcl)
+ECO := $(BUILD)/results/asap7/chert_cac/eco
 
-.PHONY: synth floorplan place cts route final views signoff checks checks-bad ci check-floorplan \
+.PHONY: synth floorplan place cts route final eco views signoff checks checks-bad ci check-floorplan \
 	check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad clean
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
@@ -32,6 +40,7 @@ place: $(STAMPS)/place.$(PLACE_HASH)
 cts: $(STAMPS)/cts.$(CTS_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
 final: $(STAMPS)/final.$(FINAL_HASH)
+eco: $(STAMPS)/eco.$(ECO_HASH)
 views: $(STAMPS)/views.$(VIEWS_HASH)
 
 $(STAMPS)/synth.$(SYNTH_HASH):
@@ -72,25 +81,39 @@ $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	$(ORFS) do-gds
 	touch $@
 
+# Timing repair on the routed database, with the parasitics that the final report extracted, as a
+# variant of its own, which then gets its own final report and GDS. Sign-off reads this variant.
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/final.$(FINAL_HASH)
+	rm -f $(STAMPS)/eco.*
+	rm -rf $(ECO) && mkdir -p $(ECO)
+	cp $(RESULTS)/6_1_fill.odb $(ECO)/6_0_routed.odb
+	cp $(RESULTS)/6_1_fill.sdc $(ECO)/6_0_routed.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO)/5_route.sdc
+	ECO_SPEF=$(RESULTS)/6_final.spef $(ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
+		run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	touch $@
+
 # hand-off views, each timing view written in a session with its corner alone
-$(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/final.$(FINAL_HASH)
+$(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/eco.$(ECO_HASH)
 	rm -f $(STAMPS)/views.*
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
 	touch $@
 
 CHECKS := $(BUILD)/checks
 
 # the project's own checks on the final layout, each figure in $(CHECKS)/NAME.txt
-checks: final
+checks: eco
 	mkdir -p $(CHECKS)
 	python3 scripts/check_floorplan.py --config flow/config.mk \
 		--floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_3_place_gp.def | tee $(CHECKS)/floorplan.txt
 	python3 scripts/reset_xcheck.py | tee $(CHECKS)/reset_xcheck.txt
-	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb | tee $(CHECKS)/scan_shift.txt
-	python3 scripts/clock_gate_share.py $(RESULTS)/6_final.odb | tee $(CHECKS)/clock_gate_share.txt
-	python3 scripts/slvt_share.py $(RESULTS)/6_final.odb | tee $(CHECKS)/slvt_share.txt
-	python3 scripts/power_ratio.py --odb $(RESULTS)/6_final.odb | tee $(CHECKS)/power_ratio.txt
+	python3 scripts/scan_shift.py $(ECO)/6_final.odb | tee $(CHECKS)/scan_shift.txt
+	python3 scripts/clock_gate_share.py $(ECO)/6_final.odb | tee $(CHECKS)/clock_gate_share.txt
+	python3 scripts/slvt_share.py $(ECO)/6_final.odb | tee $(CHECKS)/slvt_share.txt
+	python3 scripts/power_ratio.py --odb $(ECO)/6_final.odb | tee $(CHECKS)/power_ratio.txt
 
 # Every run of a check goes on, so that one miss does not hide the others, and the target fails
 # at the end if the sign-off run or any check failed.
@@ -145,15 +168,16 @@ check-reset-bad:
 	! python3 scripts/reset_xcheck.py --root $(BUILD)/bad/reset --work $(BUILD)/bad/reset/work
 
 # the final netlist with the scan input of one flop left open, which breaks its chain
-check-scan-bad: final
+check-scan-bad: eco
 	mkdir -p $(BUILD)/bad/scan
-	python3 -c "import sys; sys.path.insert(0, 'scripts'); import netlist; netlist.write_from_database('$(RESULTS)/6_final.odb', '$(BUILD)/bad/scan/final.v')"
+	python3 -c "import sys; sys.path.insert(0, 'scripts'); import netlist; netlist.write_from_database('$(ECO)/6_final.odb', '$(BUILD)/bad/scan/final.v')"
 	sed '0,/\.SI([^)]*)/s//.SI()/' $(BUILD)/bad/scan/final.v > $(BUILD)/bad/scan/broken.v
 	! python3 scripts/scan_shift.py $(BUILD)/bad/scan/broken.v --work $(BUILD)/bad/scan/work
 
-# the full-rate run's activity given as the idle run's
-check-power-bad: final
-	! python3 scripts/power_ratio.py --odb $(RESULTS)/6_final.odb --check-bad --work $(BUILD)/bad/power
+# the full-rate run's activity given as the idle run's, which must come out over the idle limit
+# (exit 1, where 2 means that nothing could be measured); it reads what the checks target left
+check-power-bad: eco
+	python3 scripts/power_ratio.py --odb $(ECO)/6_final.odb --check-bad; test $$? -eq 1
 
 clean:
 	rm -rf $(BUILD)

@@ -424,6 +424,14 @@ pins. Static drop is at most 2% on each rail. Sign-off adds 2.0 mW to each
 line macro's Liberty power and 0.3 mW to the grid macro's, and the grid is
 sized for that sum.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 806968a. At the starting utilization of 53% it
+gives a core of 330.912 by 83.160 um and a die of 334.692 by 86.940 um
+(29,098 um²), with the macros placed as above. Later RTL changes need a
+reason from a report, a review finding or a failing test.
+
 Sizes and budgets
 -----------------
 

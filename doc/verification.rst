@@ -69,10 +69,21 @@ mutants, control logic   17 of 20     >= 14
 Gate-level simulation
 ---------------------
 
-Every run also passes on the synthesized netlist, with cells from their
-Liberty views and no delays, from three random start states and from all
-ones (``signoff run --only gatesim`` on the netlist of commit c0a6523). The
-final netlist has not been simulated, because no routed database exists.
+Every run also passes on the synthesized netlist and on the final netlist of
+the routed layout, with cells from their Liberty views and no delays, from
+three random start states and from all ones (22 of 22 items of the gatesim
+check in the whole sign-off run of ``runs/first_signoff.rst``).
+
+The rtl check of that run, which proves the final netlist against the RTL
+register by register, failed and is open. It found 624 registers whose next
+state it could not match, one whose next state differs
+(``grid_interp.tag_word[0]``), 216 window bits of the RTL without a partner
+and three unnamed registers in the netlist. The netlist names the 3 x 4 bits
+of the unpacked array ``tag_word`` as ``tag_word[0][0]`` to
+``tag_word[0][11]``, so its register names do not follow the RTL's for
+unpacked arrays. The equiv check (final netlist against the synthesized one)
+and every gate-level run pass. The cause of the other points was not found
+in this pass.
 
 Surviving mutants
 -----------------

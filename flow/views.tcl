@@ -20,6 +20,7 @@ write_timing_model -scene $corner $::env(RESULTS_DIR)/chert_cac_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/chert_cac.lef
   write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/chert_cac.v
+  file copy -force $::env(RESULTS_DIR)/6_final.gds $::env(RESULTS_DIR)/chert_cac.gds
   file copy -force $::env(RESULTS_DIR)/6_final.spef $::env(RESULTS_DIR)/chert_cac.spef
   file copy -force flow/constraints/func.sdc $::env(RESULTS_DIR)/chert_cac_func.sdc
   file copy -force flow/constraints/shift.sdc $::env(RESULTS_DIR)/chert_cac_shift.sdc

@@ -11,3 +11,6 @@ scan_chain_order by clock gate,clock tree,0.1,0.0,7.0,,,8940,56689
 ci_place c0a6523,global placement,7.4,0.0,,,,8125,50786
 first_route,detailed route (stopped),-0.4,-0.4,10.0,0,3276,,
 second_route c0a6523,detailed route (stopped),-45.3,-365.0,10.0,0,3739,,
+third_route 806968a,global route,1.0,0.0,9.8,0,,8872,60395
+third_route 806968a,final report (extracted),14.0,0.0,-8.1,0,0,,
+first_signoff 806968a,sign-off (base),14.2,0.0,-8.1,0,0,8725,55361

@@ -2,10 +2,11 @@ include = "signoff/chert_cac.limits.toml"
 design = "design.json"
 patience = 4
 
+# the layout is the timing ECO's variant of the routed design (make eco)
 [files]
 synth = "build/flow/results/asap7/chert_cac/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/chert_cac/base/6_final.odb"
-gds = "build/flow/results/asap7/chert_cac/base/6_final.gds"
+odb = "build/flow/results/asap7/chert_cac/eco/6_final.odb"
+gds = "build/flow/results/asap7/chert_cac/eco/6_final.gds"
 
 [[mode]]
 name = "func"

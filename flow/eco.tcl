@@ -1,0 +1,232 @@
+# Clock and timing ECO on the routed database. Writes 6_1_fill.odb of its own variant, from which the
+# final report and the GDS are made again.
+#
+# The first round mends the clock: the macro clock gates drive their macro's clock pin with a slew of
+# about 390 ps at SS, above Liberty's 320 ps, some leaf nets reach their registers with more than the
+# 60 ps that sign-off allows at a clock pin, and a scan-chain end on a port path arrives 55 ps after
+# the mean, outside the 44 ps window. The second round repairs slew, setup and hold on the parasitics
+# extracted after the first.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set_thread_count $::env(NUM_CORES)
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# the mean register arrival, as the sign-off constraints measure it
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+source flow/clock_balance.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+define_process_corner -ext_model_index 0 X
+
+# ASAP7 has one set of extraction rules, so both corners read the same file
+proc read_parasitics {path} {
+  read_spef -corner slow $path
+  read_spef -corner fast $path
+}
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_parasitics $::env(RESULTS_DIR)/$name.spef
+}
+
+proc slacks {label} {
+  puts [format "eco: %s, worst setup %.1f ps, worst hold %.1f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+proc snapshot {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Only new and resized cells move in legalisation: every other placed cell is locked for it.
+proc legalize {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}
+
+# Detailed routing can stop on a pin that has lost its access point (DRT-1231), on a net that was
+# not touched. That net's wires are then removed as well and the routing is run again.
+proc detailed_route_eco {label} {
+  set log $::env(LOG_DIR)/6_0_eco_${label}_route.log
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::redirectFileAppendBegin $log
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${label}_drc.rpt \
+      -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1} message]
+    utl::redirectFileEnd
+    if {!$failed} return
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] { lappend pins $pin }
+    set nets {}
+    foreach pin [lsort -unique $pins] {
+      set split [string last / $pin]
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets [$net getName]
+      }
+    }
+    if {![llength $nets]} { error "eco: detailed routing failed: $message" }
+    puts "eco: $label, routing stopped on $message, attempt $attempt, routing again [join $nets {, }]"
+  }
+  error "eco: detailed routing of $label did not finish"
+}
+
+# every net of a new, moved or resized instance, and the named nets, are routed again
+proc route_changes {before label {nets {}}} {
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: $label, $changed instances new, moved or resized, [llength $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route_eco $label
+}
+
+read_parasitics $::env(ECO_SPEF)
+slacks "routed"
+
+# clock round
+set before [snapshot]
+remove_fillers
+global_route -start_incremental
+set moved_nets {}
+
+# macro clock gates
+set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$gate getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+      $gate swapMaster $strong
+      puts "eco: [$gate getName] to ICGx4"
+    }
+  }
+}
+
+# A port register later than 30 ps after the mean is moved one level up its branch, to the input
+# of its leaf buffer. Early ones get delay buffers as after the tree, once the leaf nets are split.
+set target [::clock_balance::mean slow]
+set early {}
+dict for {reg side} [::clock_balance::port_registers] {
+  set inst [$block findInst $reg]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
+  set arrival [::clock_balance::latency [get_pins "$reg/CLK"] slow]
+  if {$arrival < $target - 30e-12} {
+    lappend early [list "port register $reg ($side)" "$reg/CLK" "$reg/CLK"]
+  } elseif {$arrival > $target + 30e-12} {
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts [format "eco: port register %s late by %.1f ps, with no buffer to step over" $reg [expr {($arrival - $target) * 1e12}]]
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    lappend moved_nets $net $parent
+    puts [format "eco: port register %s late by %.1f ps, moved from %s to %s" $reg \
+      [expr {($arrival - $target) * 1e12}] [$net getName] [$parent getName]]
+  }
+}
+# Leaf nets whose clock pins see more than 50 ps at SS get one buffer for each 20 um square of
+# their registers, placed among them, so that the long wire ends at a buffer input.
+set slow_nets [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+  if {[get_property $pin slew_max] > 50.0} {
+    dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+set square [expr {20 * $dbu}]
+foreach net_name [dict keys $slow_nets] {
+  set net [$block findNet [string map {"\[" "\\\[" "\]" "\\\]"} $net_name]]
+  if {$net eq "NULL"} { error "eco: no net $net_name in the database" }
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    dict lappend groups "[expr {$x / $square}],[expr {$y / $square}]" \
+      [list "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
+  }
+  dict for {key pins} $groups {
+    set names {}
+    set xs 0
+    set ys 0
+    foreach pin $pins {
+      lassign $pin name x y
+      lappend names $name
+      incr xs $x
+      incr ys $y
+    }
+    set n [llength $pins]
+    set cell [expr {$n > 16 ? "BUFx12_ASAP7_75t_L" : ($n > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L")}]
+    incr ::clock_balance::count
+    insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $names \
+      -location [list [expr {double($xs) / $n / $dbu}] [expr {double($ys) / $n / $dbu}]] \
+      -buffer_name "clock_split_$::clock_balance::count" -net_name "clock_split_net_$::clock_balance::count"
+  }
+  puts "eco: $net_name split in [dict size $groups]"
+  lappend moved_nets $net
+}
+
+::clock_balance::raise_all $early slow $target
+
+legalize $before
+route_changes $before clock $moved_nets
+extract eco_clock
+slacks "after the clock round"
+
+# timing round
+set before [snapshot]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 8 -verbose
+legalize $before
+route_changes $before timing
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -8,35 +8,43 @@ shifted edges agree with green. It is one flat hard macro on ASAP7 with nine
 line-store SRAMs and one grid SRAM, placed twice in the ISP, with a target
 clock of 889 ps (1.125 GHz) at SS.
 
-![placed layout](runs/layout_place.png)
+![routed layout](runs/layout_final.png)
 
-Registers by unit after global placement (c0a6523): window blue, gather
+The routed macro, 334.7 by 86.9 um, coloured by unit: window blue, gather
 orange, line-store staging green, resampler red, detail purple, grid
 interpolator brown, input pink, configuration cyan, output olive, other cells
-grey, macros dark grey. The picture is drawn by `scripts/layout_picture.py`.
+grey, macros dark grey. The picture is drawn by `scripts/layout_picture.py`
+from the final DEF.
 
-The block is **not signed off**. The RTL is complete at full size and passes
-every testbench run. The flow meets setup at 889 ps after global placement.
-After the clock tree and global routing the horizontal interpolation misses
-by 45 ps, and detailed routing has not converged yet (`runs/second_route.rst`).
-No whole `signoff run` has been made.
+The block is **not signed off**. The RTL is frozen (see below). The design is
+routed to GDS with no router violation, and the whole sign-off run passes DRC,
+LVS, gate-level simulation, power and IR drop. The open items are listed
+below and in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 806968a. The outline that the 53% starting
+utilization gives is a core of 330.912 by 83.160 um in a die of 334.692 by
+86.940 um, 29,098 um² (`doc/plan.rst`, Floorplan). Later RTL changes need a
+reason from a report, a review finding or a failing test.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock, setup at SS | 889 ps | +7.4 ps worst slack after global placement, TNS 0 | `make place` at c0a6523, placement parasitics, not sign-off |
-| cells | about 50,000 planned (`RANGE` = 3) | 51,618 after synthesis, 7,139 um2 | `make place` at c0a6523 |
-| throughput | >= 0.999 pixel a cycle | 1.0 | bench `test=workload` at c0a6523 |
-| pixel latency | <= 2584 cycles | 2580 | bench `test=workload` at c0a6523 |
-| starting utilization | 53% | 53.0%, core 331.7 x 83.4 um, die 335.4 x 87.2 um | `scripts/check_floorplan.py` at c0a6523 |
-| SLVT share | <= 32% of cells | 8.4% after global placement | `scripts/slvt_share.py` at c0a6523 |
-| flops behind clock gates | >= 90% | 99.5% (9,821 of 9,868 flops) | `scripts/clock_gate_share.py` at c0a6523 |
-| no unknown control output after reset | 0 | 0 | `scripts/reset_xcheck.py` at c0a6523 |
-| coverage, lines and branches | >= 90% | 99.3%, 96.9% | `signoff run --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants` |
-| hold at FF | >= 0 | +10.0 ps after global routing, flow estimate | `runs/second_route.rst` |
-| static IR drop | <= 2% per rail | not measured | |
+| clock, setup at SS | 889 ps | +14.2 ps worst slack, TNS 0 | whole sign-off run on the routed base design, `runs/first_signoff.rst` |
+| hold at FF | >= 0 | -8.1 ps on 9 scan paths | same run |
+| cells | about 50,000 planned (`RANGE` = 3) | 50,987 after synthesis, 7,054 um² | `make synth` at 806968a |
+| throughput | >= 0.999 pixel a cycle | 1.0 | bench `test=workload` |
+| pixel latency | <= 2584 cycles | 2580 | bench `test=workload` |
+| starting utilization | 53% | 53.0%, core 330.9 x 83.2 um | `flow/floorplan.py` at 806968a |
+| SLVT share | <= 32% of cells | not yet measured on the final netlist | |
+| flops behind clock gates | >= 90% | not yet measured on the final netlist | |
+| no unknown control output after reset | 0 | 0 | `scripts/reset_xcheck.py` |
+| coverage, lines and branches | >= 90% | 99.3%, 96.9% | `signoff run --only coverage`, in CI |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants`, in CI |
+| static IR drop | <= 2% per rail | 1.93% | same sign-off run |
+| full-load power | | 69.9 mW, 32.4 mW of it macros | same sign-off run |
 | idle power | <= 15% of full load | not measured | |
 | half-rate power | <= 60% of full load | not measured | |
 
@@ -45,41 +53,29 @@ The verification figures and the surviving mutants are described in
 
 ## Open items
 
-* No routed database is complete, so there is no GDS and no whole sign-off
-  run. Detailed routing was stopped after three passes with 3,739
-  violations.
-* Setup after global routing is -45.3 ps, TNS -365 ps, all in the
-  horizontal interpolation, where one fraction register drives twelve
-  blends. A copy of the register for each tap row is the planned change.
-* The clock tree spreads the register clocks over about 350 ps, and clock
-  gates sit early on the tree while their enables come from leaves
-  (`runs/first_clock_tree.rst`). The tree has to be rebuilt before the port
-  registers can meet sign-off's window.
-* IR drop, power at idle, half rate and full load, and timing with
-  extracted parasitics at both corners have not been run.
-* The window and gather cluster has no placement region, because a fence
-  cost 143 ps and failed detailed placement (`runs/window_cluster_fence.rst`).
-* The scan shift simulation (`scripts/scan_shift.py`) passes on the placed
-  and clock-tree databases, but is not yet part of a make target.
+* `signoff/pending` lists every check of the sign-off run that fails, with
+  its figure and cause.
 
 ## Use
 
 The project needs these tools on the machine: `signoff` (the sign-off
 command), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys
-with `read_slang`, OpenROAD, Verilator, Icarus Verilog and Python 3 with
-NumPy.
+with `read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3
+with NumPy.
 
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` after checking the tools |
-| `make ci` | model tests, vector check, `signoff run --only lock,design,bench,coverage,mutants`, the reset check, the flow through global placement with its checks, `signoff run --early` on the placed database, the clock-gate and SLVT shares, and the floorplan checker on a bad input |
+| `make ci` | model tests, vector check, `signoff run --only lock,design,bench,coverage,mutants`, the reset check, the flow through global placement with its checks, `signoff run --early` on the placed database, the clock-gate and SLVT shares, and the floorplan, share and reset checks on bad inputs |
 | `make place` | synthesis, floorplan and global placement with scan stitched |
-| `make cts`, `make route`, `make final` | the later stages |
-| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
-| `make signoff` | every stage, then the whole sign-off run |
+| `make cts`, `make route`, `make final` | the later stages, to the routed base design and its GDS |
+| `make eco` | the clock and timing ECO on the routed database, with its own final report and GDS |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the ECO variant |
+| `make checks` | the project's own checks on the final layout |
+| `make signoff` | every stage, the whole sign-off run, the project's checks and each check on its bad input |
 
 `build/` holds all results. Each stage is rerun when the content of its
-inputs changes.
+inputs changes. `THREADS` (default 8) sets the flow's thread count.
 
 ## Contents
 
@@ -87,13 +83,14 @@ inputs changes.
 |---|---|
 | `doc/plan.rst` | the specification: function, memories, pipeline, clocking, floorplan |
 | `doc/interface.rst` | ports, stream rules, packets and registers |
+| `doc/integration.rst` | views, placement, supply, clock and scan for the chip top |
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `doc/verification.rst` | testbench runs, coverage and mutants |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and its tests |
 | `tb/` | self-checking testbench and its vectors, generated by `tb/gen_vectors.py` |
 | `tests/cases/` | hand-worked cases for the model |
-| `flow/` | constraints by mode, ORFS settings, floorplan, power grid and scan scripts |
+| `flow/` | constraints by mode, ORFS settings, floorplan, power grid, scan, clock balancing and ECO scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
