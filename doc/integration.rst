@@ -74,7 +74,7 @@ Scan
 ----
 
 There are eight chains, between ``scan_in[7:0]`` and ``scan_out[7:0]``, of
-1,233 or 1,234 flops each. Shift runs at 10 ns with ``scan_en`` high, which
+1,238 or 1,239 flops each. Shift runs at 10 ns with ``scan_en`` high, which
 also opens every clock gate. ``scan_en`` must be low in functional operation.
 The chains run through SDFH cells, whose scan input is taken from the
 previous flop's inverted output, so some chains invert: ``scripts/scan_shift.py``

@@ -367,7 +367,7 @@ not change.
 
 The chains are ordered by clock gate inside horizontal bands, so that
 neighbouring stages share a gated branch of the tree and the shift paths need
-few hold buffers. Each chain holds 1,233 or 1,234 flops and starts and ends
+few hold buffers. Each chain holds 1,238 or 1,239 flops and starts and ends
 at the west edge.
 
 The flow reads its own constraints (``flow.sdc``), which are the functional

@@ -53,5 +53,32 @@ Second attempt
 
 The clock round's routing again stopped in its third pass, on a scan-enable
 pin in the grid interpolator, after 1,449 and 939 violations. The script
-removed the net (``net7395``) and routed again, which began with 2,387
-violations.
+removed that net's wires (``net7395``) and routed again. This time the
+router went down to 924 violations in four passes and then ran out its 64
+passes without clearing any of them:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 924.
+   Viol/Layer          M1     M2     M3     M5     V5
+   CutSpcTbl            0      0      0      0      4
+   Metal Spacing      446    465      0      0      0
+   violation type: Metal Spacing
+           srcs: net:VDD net:window_unit.g_lane\[7\].lane_clk
+           bbox = (129.6580, 49.6890) - (129.6950, 49.7160) on Layer M2
+
+Every marker lies between a supply rail and one of 325 clock nets, mostly
+the root nets of gated branches (``clknet_0_*``), which carry the tree's
+non-default rule of double spacing, and most of those nets were not changed
+by the ECO. The run was stopped there.
+
+Third attempt
+-------------
+
+The script now takes the non-default rule off every clock net before it
+changes anything, so that the wires keep the spacing that they were routed
+with and the router holds new wires to the LEF's rules, which are also the
+rules that sign-off's routing check applies. It also routes again the signal
+nets of every instance within 2 um of a new or resized one, which took the
+clock round from 98 to 3,896 nets, so that their pins can find new access
+points.

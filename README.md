@@ -38,23 +38,43 @@ reason from a report, a review finding or a failing test.
 | throughput | >= 0.999 pixel a cycle | 1.0 | bench `test=workload` |
 | pixel latency | <= 2584 cycles | 2580 | bench `test=workload` |
 | starting utilization | 53% | 53.0%, core 330.9 x 83.2 um | `flow/floorplan.py` at 806968a |
-| SLVT share | <= 32% of cells | not yet measured on the final netlist | |
-| flops behind clock gates | >= 90% | not yet measured on the final netlist | |
+| SLVT share | <= 32% of cells | 7.2% (3,961 of 55,361) | `scripts/slvt_share.py` on the routed base design |
+| flops behind clock gates | >= 90% | 99.5% (9,861 of 9,908 flops) | `scripts/clock_gate_share.py` on the routed base design |
+| scan chains shifting | 8 of 8 | 8 of 8, 1,238 or 1,239 flops each | `scripts/scan_shift.py` on the routed base design |
 | no unknown control output after reset | 0 | 0 | `scripts/reset_xcheck.py` |
 | coverage, lines and branches | >= 90% | 99.3%, 96.9% | `signoff run --only coverage`, in CI |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants`, in CI |
 | static IR drop | <= 2% per rail | 1.93% | same sign-off run |
 | full-load power | | 69.9 mW, 32.4 mW of it macros | same sign-off run |
-| idle power | <= 15% of full load | not measured | |
-| half-rate power | <= 60% of full load | not measured | |
+| idle power | <= 15% of full load | 5.6% (2.41 of 42.94 mW) | `scripts/power_ratio.py` on the routed base design, typical corner |
+| half-rate power | <= 60% of full load | **60.6%** (26.04 of 42.94 mW), a miss | same script |
 
 The verification figures and the surviving mutants are described in
 `doc/verification.rst`.
 
+The sign-off power figure covers the whole workload run, with 2.0 mW added
+to each line macro and 0.3 mW to the grid macro, while the power-ratio
+script measures the loaded window alone at the typical corner, from Liberty
+power only. The two full-load figures therefore differ.
+
 ## Open items
 
-* `signoff/pending` lists every check of the sign-off run that fails, with
-  its figure and cause.
+`signoff/pending` lists every check of the whole sign-off run that fails,
+with its figure and cause. In short:
+
+* Hold misses by 8.1 ps at FF on nine scan shift paths.
+* Two scan-chain ends on port paths lie up to 55 ps from the mean clock
+  arrival (window 44.45 ps), 51 register clock pins see up to 108 ps of slew
+  at TT (limit 60 ps), and the macro clock gates drive their macros' clock
+  pins at up to 390 ps at SS (Liberty limit 320 ps).
+* The clock and timing ECO that mends these (`make eco`,
+  `runs/timing_eco.rst`) has not yet completed a run.
+* The rtl check does not prove the final netlist against the RTL: it cannot
+  match 624 registers, and it finds one that differs, where the netlist
+  names the bits of an unpacked register array as one vector. The equiv check
+  and every gate-level simulation pass.
+* Half-rate standard-cell power is 60.6% of full load, against 60%. The
+  clock buffers and gates take 11.9 of the 26.0 mW at half rate.
 
 ## Use
 
