@@ -52,15 +52,15 @@ Supply
 
 ``VDD`` and ``VSS`` are pins on the M9 straps, 1.6 um wide on a 21.6 um
 pitch. The top must feed every strap. The static drop inside the macro at the
-full-load workload was 1.93% of the supply, with the straps taken as ideal
-sources, against a limit of 2% (sign-off run of the routed base design). The
+full-load workload was 1.91% of the supply, with the straps taken as ideal
+sources, against a limit of 2% (whole sign-off run after the timing ECO). The
 top's own drop from its bumps to the M9 straps comes on top of that figure.
 
 Clock and reset
 ---------------
 
 ``clk`` enters on the west edge. The mean clock arrival at the registers was
-443 ps at SS and 280 ps at FF in the sign-off run. The port budgets (320 ps
+454 ps at SS and 288 ps at FF in the whole sign-off run after the timing ECO. The port budgets (320 ps
 on the pixel and packet inputs, 400 ps on ``po_ready``, 355 ps on the pixel
 outputs and 400 ps on ``pi_ready``) count from that mean arrival, and every
 register on a port path lies within 5% of the period of it. The top must

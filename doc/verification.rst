@@ -72,9 +72,10 @@ Gate-level simulation
 Every run also passes on the synthesized netlist and on the final netlist of
 the routed layout, with cells from their Liberty views and no delays, from
 three random start states and from all ones (22 of 22 items of the gatesim
-check in the whole sign-off run of ``runs/first_signoff.rst``).
+check in the whole sign-off runs of ``runs/first_signoff.rst`` and
+``runs/timing_eco.rst``).
 
-The rtl check of that run, which proves the final netlist against the RTL
+The rtl check of those runs, which proves the final netlist against the RTL
 register by register, failed and is open. It found 624 registers whose next
 state it could not match, one whose next state differs
 (``grid_interp.tag_word[0]``), 216 window bits of the RTL without a partner

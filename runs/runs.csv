@@ -14,3 +14,4 @@ second_route c0a6523,detailed route (stopped),-45.3,-365.0,10.0,0,3739,,
 third_route 806968a,global route,1.0,0.0,9.8,0,,8872,60395
 third_route 806968a,final report (extracted),14.0,0.0,-8.1,0,0,,
 first_signoff 806968a,sign-off (base),14.2,0.0,-8.1,0,0,8725,55361
+timing_eco 806968a,sign-off (ECO variant),14.8,0.0,3.4,0,0,8742,55533

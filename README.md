@@ -10,16 +10,18 @@ clock of 889 ps (1.125 GHz) at SS.
 
 ![routed layout](runs/layout_final.png)
 
-The routed macro, 334.7 by 86.9 um, coloured by unit: window blue, gather
+The routed macro after the ECO, 334.7 by 86.9 um, coloured by unit: window blue, gather
 orange, line-store staging green, resampler red, detail purple, grid
 interpolator brown, input pink, configuration cyan, output olive, other cells
 grey, macros dark grey. The picture is drawn by `scripts/layout_picture.py`
 from the final DEF.
 
 The block is **not signed off**. The RTL is frozen (see below). The design is
-routed to GDS with no router violation, and the whole sign-off run passes DRC,
-LVS, gate-level simulation, power and IR drop. The open items are listed
-below and in `signoff/pending`.
+routed to GDS with no router violation, and after a scripted clock and timing
+ECO the whole sign-off run passes setup and hold at every corner in both
+modes, the clock checks, routing, DRC, LVS, gate-level simulation, power and
+IR drop (`runs/timing_eco.rst`). It ends SIGNOFF OPEN: the open items are
+listed below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -32,22 +34,24 @@ reason from a report, a review finding or a failing test.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock, setup at SS | 889 ps | +14.2 ps worst slack, TNS 0 | whole sign-off run on the routed base design, `runs/first_signoff.rst` |
-| hold at FF | >= 0 | -8.1 ps on 9 scan paths | same run |
+| clock, setup at SS | 889 ps | +14.8 ps worst slack, TNS 0 | whole sign-off run on the ECO variant, `runs/timing_eco.rst` |
+| hold at FF | >= 0 | +3.4 ps | same run |
+| registers on port paths | within 44.45 ps of the mean clock arrival | 28.0 ps at worst | same run |
+| clock-pin slew at TT | <= 60 ps | 51.7 ps | same run |
 | cells | about 50,000 planned (`RANGE` = 3) | 50,987 after synthesis, 7,054 um² | `make synth` at 806968a |
 | throughput | >= 0.999 pixel a cycle | 1.0 | bench `test=workload` |
 | pixel latency | <= 2584 cycles | 2580 | bench `test=workload` |
 | starting utilization | 53% | 53.0%, core 330.9 x 83.2 um | `flow/floorplan.py` at 806968a |
-| SLVT share | <= 32% of cells | 7.2% (3,961 of 55,361) | `scripts/slvt_share.py` on the routed base design |
-| flops behind clock gates | >= 90% | 99.5% (9,861 of 9,908 flops) | `scripts/clock_gate_share.py` on the routed base design |
-| scan chains shifting | 8 of 8 | 8 of 8, 1,238 or 1,239 flops each | `scripts/scan_shift.py` on the routed base design |
+| SLVT share | <= 32% of cells | 7.1% (3,961 of 55,533) | `scripts/slvt_share.py` on the final netlist (`make checks`) |
+| flops behind clock gates | >= 90% | 99.5% (9,861 of 9,908 flops) | `scripts/clock_gate_share.py`, same netlist |
+| scan chains shifting | 8 of 8 | 8 of 8, 1,238 or 1,239 flops each | `scripts/scan_shift.py`, same netlist |
 | no unknown control output after reset | 0 | 0 | `scripts/reset_xcheck.py` |
 | coverage, lines and branches | >= 90% | 99.3%, 96.9% | `signoff run --only coverage`, in CI |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants`, in CI |
-| static IR drop | <= 2% per rail | 1.93% | same sign-off run |
-| full-load power | | 69.9 mW, 32.4 mW of it macros | same sign-off run |
-| idle power | <= 15% of full load | 5.6% (2.41 of 42.94 mW) | `scripts/power_ratio.py` on the routed base design, typical corner |
-| half-rate power | <= 60% of full load | **60.6%** (26.04 of 42.94 mW), a miss | same script |
+| static IR drop | <= 2% per rail | 1.91% | same sign-off run |
+| full-load power | | 70.0 mW, 32.4 mW of it macros | same sign-off run |
+| idle power | <= 15% of full load | 5.6% (2.43 of 43.04 mW) | `scripts/power_ratio.py` on the final netlist with extracted parasitics, typical corner |
+| half-rate power | <= 60% of full load | **60.7%** (26.11 of 43.04 mW), a miss | same script |
 
 The verification figures and the surviving mutants are described in
 `doc/verification.rst`.
@@ -62,19 +66,17 @@ power only. The two full-load figures therefore differ.
 `signoff/pending` lists every check of the whole sign-off run that fails,
 with its figure and cause. In short:
 
-* Hold misses by 8.1 ps at FF on nine scan shift paths.
-* Two scan-chain ends on port paths lie up to 55 ps from the mean clock
-  arrival (window 44.45 ps), 51 register clock pins see up to 108 ps of slew
-  at TT (limit 60 ps), and the macro clock gates drive their macros' clock
-  pins at up to 390 ps at SS (Liberty limit 320 ps).
-* The clock and timing ECO that mends these (`make eco`,
-  `runs/timing_eco.rst`) has not yet completed a run.
 * The rtl check does not prove the final netlist against the RTL: it cannot
   match 624 registers, and it finds one that differs, where the netlist
   names the bits of an unpacked register array as one vector. The equiv check
   and every gate-level simulation pass.
-* Half-rate standard-cell power is 60.6% of full load, against 60%. The
-  clock buffers and gates take 11.9 of the 26.0 mW at half rate.
+* Liberty's slew limit of 320 ps is exceeded on 20 pins at SS (up to 337 ps)
+  and 6 at FF, on nets of window slot registers.
+* Half-rate standard-cell power is over its limit of 60% of full load. The
+  clock buffers and gates take close to half of the power at half rate.
+* The sign-off figures are those of the ECO variant (`make eco`), whose own
+  final report and GDS the views and sign-off read. The base variant misses
+  hold by 8.1 ps (`runs/first_signoff.rst`).
 
 ## Use
 
