@@ -133,6 +133,22 @@ input: ``drain_done`` ignores                While ``live_valid`` is high in
                                              downstream is already busy.
 ============================================ ================================
 
+Power at idle and half rate
+---------------------------
+
+``scripts/power_ratio.py`` simulates the workload, idle and half-rate runs of
+the testbench on the final netlist in Verilator, with no cell delays, and
+reads the activity of each run's window into OpenSTA with the parasitics
+extracted from the layout, at the typical corner. The idle window is the
+idle cycles after reset, and a loaded window runs from the first image word
+until the last expected word has been taken. The shares are of standard-cell
+power, the macros left out. Glitch power is not counted. Verilator evaluates
+the kit's flop and latch primitives so that data races through a chain of
+flops on one edge, so the script replaces those two primitives by modules
+that schedule like ``always_ff`` and ``always_latch``, and it makes the
+fakeram write a plain store. The bench must pass on the netlist for a run to
+count.
+
 Known gaps
 ----------
 
