@@ -27,10 +27,14 @@ listed below and in `signoff/pending`.
 
 The RTL is frozen at commit 806968a. The outline that the 53% starting
 utilization gives is a core of 330.912 by 83.160 um in a die of 334.692 by
-86.940 um, 29,098 um² (`doc/plan.rst`, Floorplan). Later RTL changes need a
+86.940 um, 29,098 um² (Chert-CAC plan, RTL freeze). Later RTL changes need a
 reason from a report, a review finding or a failing test.
 
 ## Targets
+
+The layout figures come from the build of commit ff02bca (RTL of 806968a),
+made stage by stage with `make route`, `make final`, `make eco`, `make views`
+and `make checks`, and the whole sign-off run on it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
