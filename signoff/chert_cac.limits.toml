@@ -79,3 +79,8 @@ min = 0.999
 [[goal]]
 figure = "bench_latency_cycles"
 max = 2584
+
+# outline at RTL freeze: die 334.692 x 86.940 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29100
