@@ -32,7 +32,7 @@ VIEWS_HASH := $(call stage_hash,$(ECO_HASH),flow/views.tcl)
 ECO := $(BUILD)/results/asap7/chert_cac/eco
 
 .PHONY: synth floorplan place cts route final eco views signoff checks checks-bad ci check-floorplan \
-	check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad clean
+	check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad check-tree-bad clean
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -103,6 +103,7 @@ $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/eco.$(ECO_HASH)
 	touch $@
 
 CHECKS := $(BUILD)/checks
+PARASITICS := build/signoff/chert_cac/parasitics
 
 # the project's own checks on the final layout, each figure in $(CHECKS)/NAME.txt
 checks: eco
@@ -114,6 +115,7 @@ checks: eco
 	python3 scripts/clock_gate_share.py $(ECO)/6_final.odb | tee $(CHECKS)/clock_gate_share.txt
 	python3 scripts/slvt_share.py $(ECO)/6_final.odb | tee $(CHECKS)/slvt_share.txt
 	python3 scripts/power_ratio.py --odb $(ECO)/6_final.odb | tee $(CHECKS)/power_ratio.txt
+	python3 scripts/clock_tree.py --odb $(ECO)/6_final.odb --parasitics $(PARASITICS) | tee $(CHECKS)/clock_tree.txt
 
 # Every run of a check goes on, so that one miss does not hide the others, and the target fails
 # at the end if the sign-off run or any check failed.
@@ -149,7 +151,7 @@ check-floorplan-bad: place
 		--floorplan $(RESULTS)/2_floorplan.def --placed $(BUILD)/bad/3_3_place_gp.def
 
 # the project's checks, each given a bad input that it must refuse
-checks-bad: check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad
+checks-bad: check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad check-tree-bad
 
 # every cell turned SLVT, and every clock gate's enable left open
 check-shares-bad: place
@@ -178,6 +180,19 @@ check-scan-bad: eco
 # (exit 1, where 2 means that nothing could be measured); it reads what the checks target left
 check-power-bad: eco
 	python3 scripts/power_ratio.py --odb $(ECO)/6_final.odb --check-bad; test $$? -eq 1
+
+# the final database with the clock pin of one flop left open, which must come out as a sink
+# without clock (exit 1, where 2 means that nothing could be measured)
+check-tree-bad: eco
+	mkdir -p $(BUILD)/bad/tree
+	printf '%s\n' 'read_db $(ECO)/6_final.odb' \
+		'foreach inst [[ord::get_db_block] getInsts] { if {[string match SDFH* [[$$inst getMaster] getName]]} break }' \
+		'[$$inst findITerm CLK] disconnect' \
+		'puts "[$$inst getName]/CLK left open"' \
+		'write_db $(BUILD)/bad/tree/6_final.odb' > $(BUILD)/bad/tree/open_clock.tcl
+	openroad -no_init -no_splash -exit -threads 1 $(BUILD)/bad/tree/open_clock.tcl
+	python3 scripts/clock_tree.py --odb $(BUILD)/bad/tree/6_final.odb --parasitics $(PARASITICS) \
+		--work $(BUILD)/bad/tree/work; test $$? -eq 1
 
 clean:
 	rm -rf $(BUILD)

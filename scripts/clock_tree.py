@@ -1,0 +1,228 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import os
+import re
+import statistics
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PLATFORM = os.path.join(FLOW_HOME, "platforms/asap7")
+CORNERS = {"ss": ("SLOW_LIB_FILES", "SS.spef"), "ff": ("FAST_LIB_FILES", "FF.spef")}
+MODES = ("func", "shift")
+KINDS = ("flop", "gate", "macro")
+TIME_LIMIT = 1800
+NUMBER = r"[-+0-9.eE]+"
+SINK = re.compile(rf"^SINK (flop|gate|macro) ({NUMBER}|none) (\S+)$")
+
+TREE_TCL = """
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env(TREE_LIBS) { read_liberty $lib }
+read_db $::env(TREE_ODB)
+read_spef $::env(TREE_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC)
+set_propagated_clock [all_clocks]
+
+# The kit's clock gates time the CLK to GCLK rise only in an arc without a condition, which OpenSTA
+# drops wherever scan_en=1 makes the conditional fall arc true. The case on scan_en is lifted in
+# shift mode, so the rise passes the gates that scan_en holds open there.
+if {$::env(TREE_MODE) eq "shift"} { unset_case_analysis [get_ports scan_en] }
+report_worst_slack -max -digits 1
+
+# latest arrival of a rise at the pin, in ps, from the rise edge of the clock at its source
+proc latest_rise {pin} {
+  set latest none
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp { (\\S+) \\^ \\(clock prop\\)} [$path tag] -> clock] || $clock ne $::env(TREE_CLOCK)} continue
+      set time [expr {[$path arrival] * 1e12}]
+      if {$latest eq "none" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+# sinks by kind
+proc clocks_pin {pin} {
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] in {"Reg Clk to Q" setup hold}} { $edges finish; return 1 }
+    }
+    $edges finish
+  }
+  return 0
+}
+set blocks {}
+set sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set cell [get_cells [$inst getName]]
+  lappend blocks [get_full_name $cell]
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[clocks_pin $pin]} { lappend sinks macro $pin }
+  }
+}
+foreach pin [all_registers -clock_pins] {
+  if {[get_full_name [$pin instance]] ni $blocks} { lappend sinks flop $pin }
+}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"] {
+  lappend sinks gate $pin
+}
+puts "MACROS [llength $blocks]"
+puts "SINKS [expr {[llength $sinks] / 2}]"
+
+puts "PORT [latest_rise [sta::get_port_pin [get_ports $::env(TREE_CLOCK)]]]"
+foreach {kind pin} $sinks {
+  puts "SINK $kind [latest_rise $pin] [get_full_name $pin]"
+}
+puts "END"
+"""
+
+
+class MeasureError(Exception):
+    pass
+
+
+def libraries(variable):
+    result = subprocess.run(["make", "--no-print-directory", "-f", os.path.join(FLOW_HOME, "Makefile"),
+                             "DESIGN_CONFIG=flow/config.mk", f"print-{variable}"],
+                            capture_output=True, text=True, cwd=ROOT)
+    found = " ".join(line.split(":", 1)[1] for line in result.stdout.splitlines() if ":" in line).split()
+    if result.returncode != 0 or not found or not all(os.path.exists(path) for path in found):
+        raise MeasureError(f"cannot list {variable} from the flow settings\n{result.stderr[-1500:]}")
+    return found
+
+
+def run_openroad(script, log, environment):
+    with open(log + ".tcl", "w") as stream:
+        stream.write(script)
+    try:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", log + ".tcl"],
+                                capture_output=True, text=True, cwd=ROOT, timeout=TIME_LIMIT,
+                                env={**os.environ, "PLATFORM_DIR": PLATFORM, **environment})
+    except subprocess.TimeoutExpired:
+        raise MeasureError(f"openroad took more than {TIME_LIMIT} s, see {log}.tcl")
+    with open(log, "w") as stream:
+        stream.write(result.stdout + result.stderr)
+    if result.returncode != 0:
+        raise MeasureError(f"openroad failed, see {log}\n{result.stdout[-1500:]}{result.stderr[-1500:]}")
+    return result.stdout
+
+
+def measure(odb, spef, sdc, mode, library_files, clock, log):
+    output = run_openroad(TREE_TCL, log, {"TREE_ODB": odb, "TREE_SPEF": spef, "TREE_SDC": sdc, "TREE_MODE": mode,
+                                          "TREE_LIBS": " ".join(library_files), "TREE_CLOCK": clock})
+    lines = output.splitlines()
+    declared = [int(line.split()[1]) for line in lines if re.match(r"^SINKS \d+$", line)]
+    macros = [int(line.split()[1]) for line in lines if re.match(r"^MACROS \d+$", line)]
+    port = [line.split()[1] for line in lines if re.match(rf"^PORT ({NUMBER}|none)$", line)]
+    if len(declared) != 1 or len(macros) != 1 or len(port) != 1 or "END" not in lines:
+        raise MeasureError(f"the sink listing in {log} is incomplete")
+    if port[0] == "none":
+        raise MeasureError(f"no rise of {clock} arrives at its own port, see {log}")
+    sinks = []
+    for line in lines:
+        if line.startswith("SINK "):
+            found = SINK.match(line)
+            if not found:
+                raise MeasureError(f"cannot read the line '{line}' in {log}")
+            kind, arrival, name = found.groups()
+            sinks.append((kind, None if arrival == "none" else float(arrival) - float(port[0]), name))
+    if len(sinks) != declared[0]:
+        raise MeasureError(f"{log} declares {declared[0]} sinks and lists {len(sinks)}")
+    return {"port": float(port[0]), "macros": macros[0], "sinks": sinks}
+
+
+def summarize(view, session):
+    sinks = session["sinks"]
+    counts = {kind: sum(1 for sink in sinks if sink[0] == kind) for kind in KINDS}
+    timed = sorted((arrival, name) for _, arrival, name in sinks if arrival is not None)
+    flops = [arrival for kind, arrival, _ in sinks if kind == "flop" and arrival is not None]
+    figures = {f"{view}_sinks_{kind}": counts[kind] for kind in KINDS}
+    figures[f"{view}_sinks"] = len(sinks)
+    figures[f"{view}_port_arrival_ps"] = f"{session['port']:.1f}"
+    if timed:
+        figures[f"{view}_insertion_min_ps"] = f"{timed[0][0]:.1f}"
+        figures[f"{view}_insertion_mean_ps"] = f"{statistics.fmean(arrival for arrival, _ in timed):.1f}"
+        figures[f"{view}_insertion_max_ps"] = f"{timed[-1][0]:.1f}"
+        figures[f"{view}_skew_ps"] = f"{timed[-1][0] - timed[0][0]:.1f}"
+        figures[f"{view}_fastest_sink"] = timed[0][1]
+        figures[f"{view}_slowest_sink"] = timed[-1][1]
+    if flops:
+        figures[f"{view}_flop_skew_ps"] = f"{max(flops) - min(flops):.1f}"
+    return counts, figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", default=os.path.join(ROOT, "build/flow/results/asap7/chert_cac/eco/6_final.odb"))
+    parser.add_argument("--parasitics", default=os.path.join(ROOT, "build/signoff/chert_cac/parasitics"),
+                        help="folder with the sign-off extractions SS.spef and FF.spef")
+    parser.add_argument("--constraints", default=os.path.join(ROOT, "flow/constraints"))
+    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build/clock_tree"))
+    arguments = parser.parse_args()
+    work = os.path.abspath(arguments.work)
+    os.makedirs(work, exist_ok=True)
+    report = os.path.join(work, "clock_tree.txt")
+    lines = []
+
+    try:
+        odb = os.path.abspath(arguments.odb)
+        inputs = [odb] + [os.path.join(arguments.parasitics, spef) for _, spef in CORNERS.values()] + \
+                 [os.path.join(arguments.constraints, mode + ".sdc") for mode in MODES]
+        missing = [path for path in inputs if not os.path.isfile(path)]
+        if missing:
+            raise MeasureError(f"{', '.join(missing)} missing")
+        library_files = {corner: libraries(variable) for corner, (variable, _) in CORNERS.items()}
+
+        # one session for each corner and mode, two at a time
+        views = [(corner, mode) for corner in CORNERS for mode in MODES]
+        with concurrent.futures.ThreadPoolExecutor(2) as pool:
+            futures = {f"{corner}_{mode}": pool.submit(
+                measure, odb, os.path.abspath(os.path.join(arguments.parasitics, CORNERS[corner][1])),
+                os.path.abspath(os.path.join(arguments.constraints, mode + ".sdc")), mode, library_files[corner],
+                arguments.clock, os.path.join(work, f"{corner}_{mode}.log"))
+                for corner, mode in views}
+            sessions = {view: future.result() for view, future in futures.items()}
+    except (MeasureError, OSError, ValueError) as error:
+        lines.append(f"clock tree: FAIL, not measured: {error}")
+        print("\n".join(lines))
+        with open(report, "w") as stream:
+            stream.write("\n".join(lines) + "\n")
+        # 2 sets a measurement that could not be made apart from a tree that misses a sink
+        return 2
+
+    failures = []
+    counts = {}
+    for view, session in sessions.items():
+        counts[view], figures = summarize(view, session)
+        lines.extend(f"FIGURE {name} {value}" for name, value in figures.items())
+        unclocked = [name for _, arrival, name in session["sinks"] if arrival is None]
+        if unclocked:
+            failures.append(f"{view}: {len(unclocked)} sinks have no arrival of {arguments.clock}, "
+                            f"for example {unclocked[0]}")
+        if counts[view]["macro"] != session["macros"]:
+            failures.append(f"{view}: {counts[view]['macro']} macro clock pins for {session['macros']} macros")
+    if len({tuple(count.values()) for count in counts.values()}) != 1:
+        failures.append("the sink counts differ between views: " +
+                        ", ".join(f"{view} {count}" for view, count in counts.items()))
+
+    lines.extend(failures)
+    lines.append(f"clock tree: {'FAIL' if failures else 'pass'}, "
+                 f"{sum(counts[views[0][0] + '_' + views[0][1]].values())} sinks in each of {len(sessions)} views")
+    print("\n".join(lines))
+    with open(report, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
