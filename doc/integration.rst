@@ -63,9 +63,15 @@ Clock and reset
 454 ps at SS and 288 ps at FF in the whole sign-off run after the timing ECO. The port budgets (320 ps
 on the pixel and packet inputs, 400 ps on ``po_ready``, 355 ps on the pixel
 outputs and 400 ps on ``pi_ready``) count from that mean arrival, and every
-register on a port path lies within 5% of the period of it. The top must
-balance the macro's clock pin against its own registers by that insertion
-delay.
+register on a port path lies within 5% of the period of it.
+
+The chip's clock tree balances the macro's ``clk`` pin to the macro's
+insertion delay, the mean latest arrival of the rising clock edge over all of
+its clock sinks. It is 485.0 ps at SS and 306.5 ps at FF in both modes, on
+the final layout of the build of commit 81f96db, and is measured again after
+the next full run. It carries the late derate of 5%, so it lies above the
+mean arrival that the port budgets count from. The spread over the sinks is
+given in the Chert-CAC plan, section Clocking, reset and test.
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside the macro. It
 must be held low for at least 8 clock cycles.

@@ -342,6 +342,32 @@ read it, and each read bit would need that much hold delay. The registers on
 port paths must lie within 5% of the period of the mean, because the port
 budgets count from it.
 
+The tree on the final layout of the ECO variant, from the build of commit
+81f96db, has 10,060 clock sinks: 9,908 flops, 142 clock gates and the 10
+macro clock pins. ``scripts/clock_tree.py`` measures it in ``make checks``,
+each corner in a session of its own with its sign-off extraction and each
+mode with its own constraints. Insertion delay is the latest arrival of the
+rising edge of ``clk`` at a sink, counted from the ``clk`` pin with the late
+derate of 5%. Skew is the spread from the earliest to the latest sink. Times
+are in ps.
+
+====== ===== ======= ===== ======= ===== =========
+Corner Mode  Minimum Mean  Maximum Skew  Flop skew
+====== ===== ======= ===== ======= ===== =========
+SS     func  247.7   485.0 606.7   358.9 194.4
+SS     shift 247.7   485.0 606.7   358.9 194.4
+FF     func  159.9   306.5 396.4   236.6 141.0
+FF     shift 159.9   306.5 396.4   236.6 141.0
+====== ===== ======= ===== ======= ===== =========
+
+At both corners the earliest sink is the clock pin of the grid macro's clock
+gate and the latest is a window slot register of lane 2
+(``window_unit.g_lane[2].slots[236]``). The two modes share the tree and give
+the same figures. In shift mode the case analysis on ``scan_en`` is lifted
+for this measurement, because OpenSTA drops the clock gates' rising arc once
+``scan_en`` is 1, where the kit's views give that arc no condition. The
+figures are measured again after the next full run.
+
 ``rst_n`` is synchronized by two flops at the west edge (``cac_sync``) and
 distributed through registered copies, one for each region that holds reset
 flops (centre, east and south). The copies and the regional ``pipe_en``
