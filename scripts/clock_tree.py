@@ -30,6 +30,8 @@ set_propagated_clock [all_clocks]
 # drops wherever scan_en=1 makes the conditional fall arc true. The case on scan_en is lifted in
 # shift mode, so the rise passes the gates that scan_en holds open there.
 if {$::env(TREE_MODE) eq "shift"} { unset_case_analysis [get_ports scan_en] }
+
+# the path iterators below read arrivals without updating them, so a report updates timing first
 report_worst_slack -max -digits 1
 
 # latest arrival of a rise at the pin, in ps, from the rise edge of the clock at its source
@@ -137,7 +139,8 @@ def measure(odb, spef, sdc, mode, library_files, clock, log):
             sinks.append((kind, None if arrival == "none" else float(arrival) - float(port[0]), name))
     if len(sinks) != declared[0]:
         raise MeasureError(f"{log} declares {declared[0]} sinks and lists {len(sinks)}")
-    return {"port": float(port[0]), "macros": macros[0], "sinks": sinks}
+    warnings = sum(1 for line in lines if line.startswith("[WARNING"))
+    return {"port": float(port[0]), "macros": macros[0], "sinks": sinks, "warnings": warnings}
 
 
 def summarize(view, session):
@@ -209,6 +212,8 @@ def main():
         if unclocked:
             failures.append(f"{view}: {len(unclocked)} sinks have no arrival of {arguments.clock}, "
                             f"for example {unclocked[0]}")
+        if session["warnings"]:
+            lines.append(f"{view}: {session['warnings']} warnings, see {os.path.join(work, view + '.log')}")
         if counts[view]["macro"] != session["macros"]:
             failures.append(f"{view}: {counts[view]['macro']} macro clock pins for {session['macros']} macros")
     if len({tuple(count.values()) for count in counts.values()}) != 1:
@@ -216,8 +221,9 @@ def main():
                         ", ".join(f"{view} {count}" for view, count in counts.items()))
 
     lines.extend(failures)
+    totals = sorted({sum(count.values()) for count in counts.values()})
     lines.append(f"clock tree: {'FAIL' if failures else 'pass'}, "
-                 f"{sum(counts[views[0][0] + '_' + views[0][1]].values())} sinks in each of {len(sessions)} views")
+                 f"{' to '.join(str(total) for total in totals)} sinks in each of {len(sessions)} views")
     print("\n".join(lines))
     with open(report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
