@@ -31,8 +31,8 @@ ECO_HASH := $(call stage_hash,$(FINAL_HASH),flow/eco.tcl)
 VIEWS_HASH := $(call stage_hash,$(ECO_HASH),flow/views.tcl)
 ECO := $(BUILD)/results/asap7/chert_cac/eco
 
-.PHONY: synth floorplan place cts route final eco views signoff checks checks-bad ci check-floorplan \
-	check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad clean
+.PHONY: synth floorplan place cts route final eco views readback readback-bad signoff checks checks-bad \
+	ci check-floorplan check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad clean
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -95,12 +95,34 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/final.$(FINAL_HASH)
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	touch $@
 
-# hand-off views, each timing view written in a session with its corner alone
+# hand-off views, each timing view and its parasitics written in a session with its corner alone
+VIEWS := build/views
+
 $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/eco.$(ECO_HASH)
 	rm -f $(STAMPS)/views.*
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
+	rm -rf $(VIEWS)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow \
+		VIEWS_DIR=$(VIEWS)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast \
+		VIEWS_DIR=$(VIEWS)
 	touch $@
+
+# the views read back as the chip top reads them, two instances at SS and at FF, against the
+# block's own timing of its ports
+readback: views
+	mkdir -p build/readback
+	python3 scripts/top_readback.py --views $(VIEWS) --odb $(ECO)/6_final.odb --work build/readback \
+		| tee build/readback/table.txt
+
+# a slow model whose pi_ready has lost its clock-to-output arc
+readback-bad: views
+	rm -rf $(BUILD)/bad/views && mkdir -p $(BUILD)/bad/views
+	ln -s $(CURDIR)/$(VIEWS)/chert_cac.lef $(CURDIR)/$(VIEWS)/chert_cac_rcmax.spef $(BUILD)/bad/views/
+	sed '/pin("pi_ready")/,/^    }/{/timing()/,/^      }/d}' $(VIEWS)/chert_cac_slow.lib > $(BUILD)/bad/views/chert_cac_slow.lib
+	test $$(sed -n '/pin("pi_ready")/,/^    }/p' $(BUILD)/bad/views/chert_cac_slow.lib | grep -c 'timing()') -eq 0
+	python3 scripts/top_readback.py --views $(BUILD)/bad/views --odb $(ECO)/6_final.odb \
+		--work $(BUILD)/bad/readback --corners slow > $(BUILD)/bad/readback.txt 2>&1; test $$? -eq 1
+	grep 'pi_ready clock_to_output_max at SS is unmatched' $(BUILD)/bad/readback.txt
 
 CHECKS := $(BUILD)/checks
 

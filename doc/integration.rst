@@ -10,8 +10,9 @@ time the macro.
 Views
 -----
 
-``make views`` writes the views into
-``build/flow/results/asap7/chert_cac/eco/``.
+``make views`` writes the views into ``build/views/``. The abstract and the
+two timing models are also kept under ``views/``, and a whole sign-off run
+compares them with the ones it has just built.
 
 =========================== ================================================
 File                        Content
@@ -21,17 +22,27 @@ File                        Content
 ``chert_cac_slow.lib``      timing model at SS, 0.63 V, 100 C
 ``chert_cac_fast.lib``      timing model at FF
 ``chert_cac.v``             scan-inserted gate netlist, without fill and taps
-``chert_cac.spef``          parasitics extracted from the final layout
+``chert_cac_rcmax.spef``    parasitics for timing at SS (maximum RC)
+``chert_cac_rcmin.spef``    parasitics for timing at FF (minimum RC)
 ``chert_cac_func.sdc``      constraints of the functional mode
 ``chert_cac_shift.sdc``     constraints of the scan shift mode
 =========================== ================================================
 
-Each timing model is written in a session with only its own corner loaded, so
-that the fast model does not take the slow clock-to-output times. The models
-are written from the functional constraints without ``set_driving_cell``, so
-the top's own driver of ``clk`` is not counted twice. Paths through the line
-and grid macros rest on the fakeram Liberty views, which are typical only, so
-those arcs are estimates.
+Each timing model and its parasitics are written in a session with only its
+own corner loaded, so that the fast model does not take the slow
+clock-to-output times. ASAP7 has a single set of extraction rules, so both
+parasitics files come from the same rules and are equal but for their date
+line. The models are written from the functional constraints without
+``set_driving_cell``, so the top's own driver of ``clk`` is not counted
+twice. Paths through the line and grid macros rest on the fakeram Liberty
+views, which are typical only, so those arcs are estimates.
+
+The models carry no on-chip variation derate, and each output arc serves
+both early and late paths. The top must time the macro with propagated
+clocks, since an ideal clock drops the model's internal clock tree delay from
+every arc. ``make readback`` times two instances from the views at SS and FF
+and sets their arcs beside the block's own timing of the same ports. The
+differences and their causes are given in the view read-back run record.
 
 Placement
 ---------

@@ -3,8 +3,34 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
 set corner $::env(CORNERS)
+set views $::env(VIEWS_DIR)
+set step "the final layout of the eco step (eco/6_final.odb)"
+file mkdir $views
+
+proc label {path text} {
+  set stream [open $path]
+  set body [read $stream]
+  close $stream
+  set stream [open $path w]
+  puts $stream $text
+  puts -nonewline $stream $body
+  close $stream
+}
+
+# parasitics
+# ASAP7 has one set of extraction rules, so the maximum RC view (slow) and the minimum RC view
+# (fast) come from the same rules, and the two files differ only in their date line. The via
+# resistances are those of sign-off's own extraction, which both views then equal.
+set rc [dict get {slow rcmax fast rcmin} $corner]
+set cuts {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+dict for {layer ohms} $cuts {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/chert_cac_$rc.spef
+read_spef $views/chert_cac_$rc.spef
 
 # The model would count the neighbour's driver into every arc, the clock's too, so the views are
 # timed from the functional constraints without set_driving_cell.
@@ -15,13 +41,14 @@ close $stream
 eval [regsub -all -line {^set_driving_cell .*$} $constraints {}]
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner $::env(RESULTS_DIR)/chert_cac_$corner.lib
+write_timing_model -scene $corner $views/chert_cac_$corner.lib
+label $views/chert_cac_$corner.lib "/* written by make views (flow/views.tcl) from $step, $corner corner */"
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/chert_cac.lef
-  write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/chert_cac.v
-  file copy -force $::env(RESULTS_DIR)/6_final.gds $::env(RESULTS_DIR)/chert_cac.gds
-  file copy -force $::env(RESULTS_DIR)/6_final.spef $::env(RESULTS_DIR)/chert_cac.spef
-  file copy -force flow/constraints/func.sdc $::env(RESULTS_DIR)/chert_cac_func.sdc
-  file copy -force flow/constraints/shift.sdc $::env(RESULTS_DIR)/chert_cac_shift.sdc
+  write_abstract_lef -bloat_occupied_layers $views/chert_cac.lef
+  label $views/chert_cac.lef "# written by make views (flow/views.tcl) from $step"
+  write_verilog -remove_cells [find_physical_only_masters] $views/chert_cac.v
+  file copy -force $::env(RESULTS_DIR)/6_final.gds $views/chert_cac.gds
+  file copy -force flow/constraints/func.sdc $views/chert_cac_func.sdc
+  file copy -force flow/constraints/shift.sdc $views/chert_cac_shift.sdc
 }

@@ -96,7 +96,9 @@ with NumPy.
 | `make place` | synthesis, floorplan and global placement with scan stitched |
 | `make cts`, `make route`, `make final` | the later stages, to the routed base design and its GDS |
 | `make eco` | the clock and timing ECO on the routed database, with its own final report and GDS |
-| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the ECO variant |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF at maximum and minimum RC and SDC of the ECO variant, in `build/views/` |
+| `make readback` | the views read back as a top with two instances, at SS and FF, beside the block's own port timing |
+| `make readback-bad` | the read-back given a slow model with one arc removed, which it must refuse |
 | `make checks` | the project's own checks on the final layout |
 | `make signoff` | every stage, the whole sign-off run, the project's checks and each check on its bad input |
 
@@ -119,4 +121,5 @@ inputs changes. `THREADS` (default 8) sets the flow's thread count.
 | `flow/` | constraints by mode, ORFS settings, floorplan, power grid, scan, clock balancing and ECO scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `views/` | the abstract and timing models that `make views` writes, which sign-off compares with each new build |
 | `runs/` | the table of runs and a record of each run that decided something |
