@@ -144,8 +144,8 @@ checks: eco
 # at the end if the sign-off run or any check failed.
 signoff: views
 	status=0; \
-	signoff run signoff/chert_cac.toml || status=1; \
-	$(MAKE) -k checks checks-bad || status=1; \
+	signoff run signoff/chert_cac.toml --record -j $(THREADS) || status=1; \
+	$(MAKE) -k checks checks-bad readback readback-bad || status=1; \
 	exit $$status
 
 # what every landing must pass, within CI's time
