@@ -32,7 +32,7 @@ VIEWS_HASH := $(call stage_hash,$(ECO_HASH),flow/views.tcl)
 ECO := $(BUILD)/results/asap7/chert_cac/eco
 
 .PHONY: synth floorplan place cts route final eco views signoff checks checks-bad ci check-floorplan \
-	check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad clean
+	check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad bench-tall bench-bad clean
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -178,6 +178,46 @@ check-scan-bad: eco
 # (exit 1, where 2 means that nothing could be measured); it reads what the checks target left
 check-power-bad: eco
 	python3 scripts/power_ratio.py --odb $(ECO)/6_final.odb --check-bad; test $$? -eq 1
+
+# The tall test's frame of 2320 lines takes 1.19 million cycles, about twice the eleven sign-off
+# runs together, so it stays out of the sign-off runs, which the gate-level and mutant checks
+# repeat many times.
+BENCH := build/bench
+
+bench-tall:
+	python3 scripts/bench_run.py test=tall --work $(BENCH)/tall
+
+# The bench's own checks, each given a broken copy of the RTL or of the vectors. A copy passes
+# here only when its run fails with the message of the check that it is made for.
+BENCH_BAD := $(BENCH)/bad
+bench_copy = rm -rf $(BENCH_BAD)/$(1) && mkdir -p $(BENCH_BAD)/$(1) && cp -r design.json rtl tb $(BENCH_BAD)/$(1)/
+bench_fails = ! python3 scripts/bench_run.py test=$(2) --root $(BENCH_BAD)/$(1) --work $(BENCH_BAD)/$(1)/work \
+	&& grep -q "BENCH FAIL.*$(3)" $(BENCH_BAD)/$(1)/work/run.test=$(2).log
+
+bench-bad:
+	$(call bench_copy,drain)
+	sed -i 's/if (!live_valid && !downstream_busy) begin/if (!live_valid) begin/' $(BENCH_BAD)/drain/rtl/cac_input.sv
+	grep -q 'if (!live_valid) begin' $(BENCH_BAD)/drain/rtl/cac_input.sv
+	$(call bench_fails,drain,workload,before the output reached drain point)
+	$(call bench_copy,overlap)
+	sed -i 's/\.downstream_busy    (downstream_busy),/.downstream_busy    (downstream_busy | po_valid),/' $(BENCH_BAD)/overlap/rtl/chert_cac.sv
+	grep -q 'downstream_busy | po_valid' $(BENCH_BAD)/overlap/rtl/chert_cac.sv
+	$(call bench_fails,overlap,output_toggle,before the input took the words of overlap)
+	$(call bench_copy,last_stall)
+	sed -i 's/^m 4 100$$/m 4 0/' $(BENCH_BAD)/last_stall/tb/vectors/output_toggle.out
+	grep -q '^m 4 0$$' $(BENCH_BAD)/last_stall/tb/vectors/output_toggle.out
+	$(call bench_fails,last_stall,output_toggle,without the stall of READY_LAST)
+	$(call bench_copy,checksum)
+	sed -i '0,/^x 512 [0-9a-f]*$$/s//x 512 00000000/' $(BENCH_BAD)/checksum/tb/vectors/edges.out
+	grep -q '^x 512 00000000$$' $(BENCH_BAD)/checksum/tb/vectors/edges.out
+	$(call bench_fails,checksum,edges,have checksum)
+	$(call bench_copy,stalled_reset)
+	awk '/^r / && ++resets == 3 { print "z 200" } { print }' tb/vectors/reset.in > $(BENCH_BAD)/stalled_reset/tb/vectors/reset.in
+	$(call bench_fails,stalled_reset,reset,no stalled output word)
+	$(call bench_copy,row_clamp)
+	sed -i "s/LAST_GRID_ROW = 12'd2304;/LAST_GRID_ROW = 12'd2303;/" $(BENCH_BAD)/row_clamp/rtl/cac_grid_interp.sv
+	grep -q "12'd2303" $(BENCH_BAD)/row_clamp/rtl/cac_grid_interp.sv
+	$(call bench_fails,row_clamp,tall,row 230[4-9])
 
 clean:
 	rm -rf $(BUILD)

@@ -33,6 +33,8 @@ module chert_cac_tb;
   int          ready_percent;
   int          idle_marks;
   int          pause_marks;
+  int          drain_mark;
+  int          overlap_mark;
   logic        driver_done;
   logic        scoreboard_done;
 
@@ -57,19 +59,22 @@ module chert_cac_tb;
   );
 
   tb_input_driver driver (
-    .clk         (clk),
-    .start       (start),
-    .rst_n       (rst_n),
-    .pi_valid    (pi_valid),
-    .pi_data     (pi_data),
-    .pi_sof      (pi_sof),
-    .pi_eol      (pi_eol),
-    .pi_eof      (pi_eof),
-    .pi_ready    (pi_ready),
-    .po_valid    (po_valid),
-    .idle_marks  (idle_marks),
-    .pause_marks (pause_marks),
-    .done        (driver_done)
+    .clk          (clk),
+    .start        (start),
+    .rst_n        (rst_n),
+    .pi_valid     (pi_valid),
+    .pi_data      (pi_data),
+    .pi_sof       (pi_sof),
+    .pi_eol       (pi_eol),
+    .pi_eof       (pi_eof),
+    .pi_ready     (pi_ready),
+    .po_valid     (po_valid),
+    .po_ready     (po_ready),
+    .idle_marks   (idle_marks),
+    .pause_marks  (pause_marks),
+    .drain_mark   (drain_mark),
+    .overlap_mark (overlap_mark),
+    .done         (driver_done)
   );
 
   tb_output_scoreboard scoreboard (
@@ -86,6 +91,8 @@ module chert_cac_tb;
     .ready_percent (ready_percent),
     .idle_marks    (idle_marks),
     .pause_marks   (pause_marks),
+    .drain_mark    (drain_mark),
+    .overlap_mark  (overlap_mark),
     .done          (scoreboard_done)
   );
 
@@ -93,6 +100,8 @@ module chert_cac_tb;
     .clk      (clk),
     .mode     (ready_mode),
     .percent  (ready_percent),
+    .po_valid (po_valid),
+    .po_eof   (po_eof),
     .po_ready (po_ready)
   );
 

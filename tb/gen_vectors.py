@@ -2,6 +2,7 @@
 import argparse
 import os
 import sys
+import zlib
 
 import numpy as np
 
@@ -21,6 +22,10 @@ LATENCY_LIMIT = 2584
 # output p is due within this many cycles of the input pixel p + WINDOW_LAG
 CATCH_UP_CYCLES = LATENCY_LIMIT - WINDOW_LAG
 
+# places of the output buffer and port register, which may still hold a closed frame's last
+# words when the next word is taken
+OUTPUT_PLACES = 4
+
 NODE_COLUMNS = 16
 NODE_ROWS = 10
 CONFIG_TYPE = 1
@@ -34,11 +39,19 @@ READY_ALWAYS = 0
 READY_BURSTS = 1
 READY_TOGGLE = 2
 READY_SINGLE = 3
+READY_LAST = 4
 
 SOF = 4
 EOL = 2
 EOF = 1
 MEASURED = 8
+
+# rst_n falls this many cycles after the last word of a full-rate frame, so that the reset
+# reaches the input unit in the drain that follows the flush of 2565 advances
+DRAIN_RESET_GAP = 2566
+
+# lines of a frame that reaches the row clamp of the grid at 2304
+TALL_HEIGHT = 2320
 
 SHARP_WEIGHTS = [160, 150, 140, 128, 112, 96, 80, 64, 48, 32, 24, 16, 8, 4, 0, 0]
 SOFT_WEIGHTS = [96, 90, 84, 72, 60, 48, 36, 24, 16, 12, 8, 4, 2, 1, 0, 0]
@@ -63,17 +76,26 @@ class Vectors:
         h N               the block completes a line or frame for N cycles after
                           the last word, so it may take only two more words in them
         y N               the last N words again, without sof
+        d K               the next word may be taken only once the output has reached
+                          its "d K"
+        o K               the output must not reach its "o K" before this point
+        z N               po_ready low for N cycles from here, with an output word
+                          stalled at the next reset
 
     NAME.out is read by the scoreboard:
 
         w DATA FLAGS      expected word, flags as above
         p                 the words up to the next "r" may be cut short by a reset
         r                 reset point
-        n N               N words whose markers alone are checked
-        m MODE PERCENT    po_ready pattern: 0 always, 1 random bursts, 2 toggle,
-                          3 single-cycle stalls
+        x N CRC           N words whose markers are checked one by one and whose data
+                          has the zlib CRC-32 CRC (hex) as 32-bit little-endian words
+        m MODE VALUE      po_ready pattern: 0 always, 1 random bursts (VALUE percent),
+                          2 toggle, 3 single-cycle stalls (VALUE percent), 4 low for
+                          VALUE cycles from the first cycle of every last pixel
         i                 idle point
         c                 catch-up point of a "c" in the input
+        d K               drain point of a closed frame, before its last four words
+        o K               overlap point, after the last word of a frame
     """
 
     def __init__(self, name, seed):
@@ -86,6 +108,10 @@ class Vectors:
         self.open_measured = False
         self.ready_mode = READY_ALWAYS
         self.pauses = []
+        self.drains = 0
+        self.drain_pending = 0
+        self.overlaps = 0
+        self.frame_end = None
 
         # input position as the interface counts it
         self.in_frame = False
@@ -97,11 +123,18 @@ class Vectors:
         data, sof, eol, eof = word
         flags = SOF * sof + EOL * eol + EOF * eof + MEASURED * measured
         if listed:
+            if self.drain_pending:
+                self.stimulus.append("d %d" % self.drain_pending)
+                self.drain_pending = 0
             self.stimulus.append("w %08x %x" % (data, flags))
 
         closing_measured = self.open_measured
         outs = self.model.push(data, sof, eol, eof)
-        self.expect(outs, closing_measured)
+        if outs:
+            self.drains += 1
+            self.drain_pending = self.drains
+            self.expect(outs, closing_measured, drain=self.drains)
+            self.frame_end = len(self.expected)
 
         if sof and not eof:
             self.open_measured = measured
@@ -149,8 +182,10 @@ class Vectors:
         self.column += 1
         return 0
 
-    def expect(self, outs, measured=False):
+    def expect(self, outs, measured=False, drain=None):
         for count, (data, sof, eol, eof) in enumerate(outs, 1):
+            if drain and count == len(outs) - OUTPUT_PLACES + 1:
+                self.expected.append("d %d" % drain)
             flags = SOF * sof + EOL * eol + EOF * eof + MEASURED * measured
             self.expected.append("w %08x %x" % (data, flags))
             self.expected += ["c"] * self.pauses.count(count)
@@ -170,7 +205,8 @@ class Vectors:
 
     def tall_frame(self, block, height, checked_rows):
         """A frame whose input lines repeat the lines of block. The repeats are sent as
-        "y" directives, and output rows outside checked_rows are checked by markers only."""
+        "y" directives. Output rows in checked_rows are compared word by word, and the
+        other rows by their markers and one checksum a row."""
         period = len(block)
         span = period * LINE_WIDTH
         assert height % period == 0 and height >= 2 * period
@@ -185,19 +221,22 @@ class Vectors:
                 self.push(word, listed=False)
         self.words(words[-span:])
 
-        outs = self.expected[first:]
+        # the drain point stays before the last four words, so the last row is compared in full
+        assert any(low <= height - 1 < high for low, high in checked_rows)
+        drain = [line for line in self.expected[first:] if line.startswith("d ")]
+        outs = [line for line in self.expected[first:] if line.startswith("w ")]
+        assert len(outs) == height * LINE_WIDTH and len(drain) + len(outs) == len(self.expected) - first
         del self.expected[first:]
-        unchecked = 0
         for r in range(height):
+            line = outs[r * LINE_WIDTH:(r + 1) * LINE_WIDTH]
             if any(low <= r < high for low, high in checked_rows):
-                if unchecked:
-                    self.expected.append("n %d" % unchecked)
-                    unchecked = 0
-                self.expected += outs[r * LINE_WIDTH:(r + 1) * LINE_WIDTH]
+                self.expected += line
             else:
-                unchecked += LINE_WIDTH
-        if unchecked:
-            self.expected.append("n %d" % unchecked)
+                data = [int(entry.split()[1], 16) for entry in line]
+                self.expected.append("x %d %08x" % (LINE_WIDTH, zlib.crc32(np.asarray(data, dtype="<u4").tobytes())))
+        if drain:
+            self.expected.insert(len(self.expected) - OUTPUT_PLACES, drain[0])
+        self.frame_end = len(self.expected)
 
     def config(self, x0=0, width=512, weights=(0,) * 16, shift=0, margin=0):
         self.words(pack_config(x0, width, weights, shift, margin))
@@ -217,6 +256,19 @@ class Vectors:
         assert self.inserted > WINDOW_LAG
         self.pauses.append(self.inserted - WINDOW_LAG)
         self.stimulus.append("c %d" % CATCH_UP_CYCLES)
+
+    def overlap(self):
+        """The words sent so far after the last frame must all be taken before that frame's
+        last word leaves the port. READY_LAST holds that word back meanwhile."""
+        assert self.ready_mode == READY_LAST and self.model.state != "frame" and self.frame_end is not None
+        self.overlaps += 1
+        self.stimulus.append("o %d" % self.overlaps)
+        self.expected.insert(self.frame_end, "o %d" % self.overlaps)
+        self.frame_end = None
+
+    def hold_ready(self, cycles):
+        """po_ready low for a number of cycles, for a reset that must meet a stalled output."""
+        self.stimulus.append("z %d" % cycles)
 
     def stall(self, mode, percent=0):
         self.stimulus.append("s %d %d" % (mode, percent))
@@ -238,6 +290,8 @@ class Vectors:
         self.stimulus.append("e")
 
         assert not self.pauses
+        self.drain_pending = 0
+        self.frame_end = None
         self.expected.insert(self.frame_start, "p")
         self.expect(self.model.reset())
         self.expected.append("r")
@@ -437,6 +491,13 @@ def output_toggle():
     vectors.grid(radial_grid(-0.9, vectors.rng))
     vectors.ready(READY_SINGLE, 30)
     vectors.frame(scene(vectors.rng, 8))
+
+    # po_ready falls with the last pixel, and a configuration is read while that pixel waits
+    vectors.ready(READY_LAST, 100)
+    vectors.frame(scene(vectors.rng, 4))
+    vectors.config(x0=2532, width=3840, weights=SHARP_WEIGHTS, shift=1, margin=0)
+    vectors.overlap()
+    vectors.frame(scene(vectors.rng, 4))
     return vectors
 
 
@@ -477,21 +538,29 @@ def reset():
     fresh = noise_frame(vectors.rng, 6)
     assert_passed_through(vectors.frame(fresh), fresh)
 
-    # inside a configuration packet
+    # inside a configuration packet, whose tail is then stray words
+    vectors.config(x0=2532, width=3840, weights=FULL_WEIGHTS, shift=1, margin=4)
+    vectors.grid(radial_grid(-1.0, vectors.rng))
     words = pack_config(1020, 3840, SOFT_WEIGHTS, 3, 8)
     vectors.words(words[:5])
     vectors.reset(words[5:8], phase=5)
     vectors.words(words[8:])
+    fresh = noise_frame(vectors.rng, 3)
+    assert_passed_through(vectors.frame(fresh), fresh)
     vectors.config(x0=3020, width=3840, weights=SOFT_WEIGHTS, shift=3, margin=8)
     vectors.frame(scene(vectors.rng, 6))
 
-    # during the drain of a closed frame
-    vectors.grid(radial_grid(0.7, vectors.rng))
-    vectors.frame(scene(vectors.rng, 8))
-    vectors.gap(1200)
-    fresh = noise_frame(vectors.rng, 6)
-    vectors.reset(frame_words(fresh)[:12], phase=60)
-    assert_passed_through(vectors.frame(fresh), fresh)
+    # during the flush and during the drain of a closed frame, with po_ready high so that
+    # both are at full rate
+    vectors.ready(READY_ALWAYS)
+    for gap in (1200, DRAIN_RESET_GAP):
+        vectors.grid(radial_grid(0.7, vectors.rng))
+        vectors.frame(scene(vectors.rng, 8))
+        vectors.gap(gap)
+        fresh = noise_frame(vectors.rng, 6)
+        vectors.reset(frame_words(fresh)[:12], phase=60)
+        assert_passed_through(vectors.frame(fresh), fresh)
+    vectors.ready(READY_SINGLE, 10)
 
     # during short-line repetition
     vectors.config(x0=508, width=3840, weights=SHARP_WEIGHTS, shift=2, margin=16)
@@ -528,6 +597,8 @@ def reset():
     vectors.ready(READY_BURSTS, 40)
     words = frame_words(scene(vectors.rng, 8))
     vectors.words(words[:6 * LINE_WIDTH + 300])
+    vectors.hold_ready(200)
+    vectors.gap(40)
     vectors.reset(words[6 * LINE_WIDTH + 300:6 * LINE_WIDTH + 312], phase=70)
     vectors.ready(READY_SINGLE, 10)
     fresh = noise_frame(vectors.rng, 4)
@@ -725,6 +796,18 @@ def grid_config():
     vectors.config(x0=2532, width=3840, weights=SOFT_WEIGHTS, shift=1, margin=40)
     vectors.frame(scene(vectors.rng, 6))
 
+    # a new grid read while the last pixel of a frame that uses the old one waits, then a
+    # configuration after the grid
+    vectors.ready(READY_LAST, 100)
+    vectors.frame(scene(vectors.rng, 4))
+    words = pack_grid(radial_grid(-0.9, vectors.rng))
+    vectors.words(words[:41])
+    vectors.overlap()
+    vectors.words(words[41:])
+    vectors.config(x0=1020, width=3840, weights=SHARP_WEIGHTS, shift=2, margin=16)
+    vectors.frame(scene(vectors.rng, 4))
+    vectors.ready(READY_ALWAYS)
+
     # back-to-back frames, then idle
     vectors.frame(scene(vectors.rng, 6))
     vectors.frame(scene(vectors.rng, 5))
@@ -732,7 +815,18 @@ def grid_config():
     return vectors
 
 
-TESTS = (workload, idle, half_rate, stalls, output_toggle, even_stall, reset, malformed, edges, grid_config)
+def tall():
+    vectors = Vectors("tall", 11)
+    vectors.config(x0=1524, width=3840, weights=SHARP_WEIGHTS, shift=2, margin=16)
+    vectors.grid(distinct_grid())
+
+    # node rows 0 to 9 and the row clamp at 2304, with the changes of node row in full
+    vectors.tall_frame(scene(vectors.rng, 8), TALL_HEIGHT,
+                       [(0, 8), (1016, 1032), (2040, 2056), (2296, TALL_HEIGHT)])
+    return vectors
+
+
+TESTS = (workload, idle, half_rate, stalls, output_toggle, even_stall, reset, malformed, edges, grid_config, tall)
 
 
 # checks
@@ -761,6 +855,13 @@ def check_streams(vectors):
         if inputs != outputs:
             problems.append("%d %s directives in, %d out" % (inputs, kind, outputs))
 
+    # a drain point may go unused when no word follows its frame
+    for kind in ("d", "o"):
+        inputs = [line for line in vectors.stimulus if line.split()[0] == kind]
+        outputs = [line for line in vectors.expected if line.split()[0] == kind]
+        if not set(inputs) <= set(outputs) or (kind == "o" and set(inputs) != set(outputs)):
+            problems.append("%s directives do not pair up" % kind)
+
     position = None
     in_prefix = False
     for line in vectors.expected:
@@ -770,9 +871,9 @@ def check_streams(vectors):
         elif fields[0] == "r":
             in_prefix = False
             position = None
-        elif fields[0] == "n":
+        elif fields[0] == "x":
             if position is None or (position + int(fields[1])) % LINE_WIDTH:
-                problems.append("unchecked words do not fill whole lines")
+                problems.append("checksum words do not fill whole lines")
             else:
                 position += int(fields[1])
         elif fields[0] == "w":

@@ -13,8 +13,11 @@ module tb_input_driver
   output logic        pi_eof,
   input  logic        pi_ready,
   input  logic        po_valid,
+  input  logic        po_ready,
   input  int          idle_marks,
   input  int          pause_marks,
+  input  int          drain_mark,
+  output int          overlap_mark,
   output logic        done
 );
 
@@ -38,6 +41,9 @@ module tb_input_driver
   int unsigned last_transfer = 0;
   int unsigned holdoff_end = 0;
   int          holdoff_words = 0;
+
+  // drain point that the output must have reached when the next word is taken
+  int          drain_due = 0;
 
   logic        valid_next = 1'b0;
   logic [29:0] data_next = '0;
@@ -84,6 +90,20 @@ module tb_input_driver
       input_cycles.push_back(cycle);
     end
 
+    // the scoreboard counts the output transfers of this edge first
+    if (drain_due > 0) begin
+      fork
+        automatic int due = drain_due;
+        begin
+          #(period_ns * DRIVE_SKEW / 2.0);
+          if (drain_mark < due)
+            fail($sformatf("word taken before the output reached drain point %0d, %s", due,
+                           "with more than four words of the closed frame outstanding"));
+        end
+      join_none
+      drain_due = 0;
+    end
+
     if (cycle <= holdoff_end) begin
       holdoff_words++;
       if (holdoff_words == HOLDOFF_SLACK_WORDS + 1)
@@ -115,6 +135,8 @@ module tb_input_driver
       withdraw();
 
     #(phase_ns);
+    if (ready_hold > 0 && !(po_valid === 1'b1 && po_ready === 1'b0))
+      fail($sformatf("no stalled output word as rst_n falls: po_valid %b po_ready %b", po_valid, po_ready));
     rst_n = 1'b0;
     accepted = 0;
     repeat (cycles) begin
@@ -206,6 +228,7 @@ module tb_input_driver
     pi_sof = 1'b0;
     pi_eol = 1'b0;
     pi_eof = 1'b0;
+    overlap_mark = 0;
     done = 1'b0;
 
     // power-on reset
@@ -242,6 +265,12 @@ module tb_input_driver
         "i": idle(item.first);
 
         "c": pause(item.first);
+
+        "d": drain_due = item.first;
+
+        "o": overlap_mark = item.first;
+
+        "z": ready_hold = item.first;
 
         "r": begin
           hold.delete();

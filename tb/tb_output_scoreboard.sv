@@ -16,6 +16,8 @@ module tb_output_scoreboard
   output int          ready_percent,
   output int          idle_marks,
   output int          pause_marks,
+  output int          drain_mark,
+  input  int          overlap_mark,
   output logic        done
 );
 
@@ -28,8 +30,12 @@ module tb_output_scoreboard
   int  row = 0;
   int  column = 0;
 
-  // remaining words checked by markers only
-  int  unchecked = 0;
+  // remaining words of a line checked by markers and checksum
+  int          unchecked = 0;
+  logic [31:0] line_crc;
+
+  // edges at which the word on the port was stalled
+  int  stalled_edges = 0;
 
   int unsigned frame_first_cycle = 0;
   int          frame_transfers = 0;
@@ -39,15 +45,22 @@ module tb_output_scoreboard
     ready_percent = 0;
     idle_marks = 0;
     pause_marks = 0;
+    drain_mark = 0;
     done = 1'b0;
   end
 
   function automatic void settle();
-    while (pointer < expected.size() && !(expected[pointer].op inside {"w", "n", "r"})) begin
+    while (pointer < expected.size() && !(expected[pointer].op inside {"w", "x", "r"})) begin
       case (expected[pointer].op)
         "p": in_prefix = 1;
         "i": idle_marks++;
         "c": pause_marks++;
+        "d": drain_mark = expected[pointer].first;
+        "o": begin
+          if (overlap_mark < expected[pointer].first)
+            fail($sformatf("%s: the last word of the frame left before the input took the words of overlap %0d",
+                           position(), expected[pointer].first));
+        end
         "m": begin
           ready_mode = expected[pointer].first;
           ready_percent = expected[pointer].second;
@@ -105,15 +118,21 @@ module tb_output_scoreboard
       return;
     end
 
-    if (item.op == "n") begin
-      if (unchecked == 0)
+    if (item.op == "x") begin
+      if (unchecked == 0) begin
         unchecked = item.first;
+        line_crc = '1;
+      end
       if (markers !== {1'b0, column == 511, 1'b0} || $isunknown(po_data))
         fail($sformatf("%s: expected a pixel with eol %0b, got %s", position(), column == 511,
                        describe(po_data, markers)));
+      line_crc = fold_crc(line_crc, po_data);
       advance(markers[1]);
       unchecked--;
       if (unchecked == 0) begin
+        if (~line_crc !== item.second)
+          fail($sformatf("frame %0d: the %0d words that end row %0d have checksum %08h, expected %08h",
+                         frame, item.first, row - 1, ~line_crc, item.second));
         pointer++;
         settle();
       end
@@ -132,6 +151,9 @@ module tb_output_scoreboard
 
     if (item.flags[3])
       measure(item);
+
+    if (ready_mode == READY_LAST && item.flags[0] && stalled_edges == 0)
+      fail($sformatf("%s: the last pixel was taken in its first cycle, without the stall of READY_LAST", position()));
 
     advance(item.flags[1]);
     pointer++;
@@ -155,6 +177,9 @@ module tb_output_scoreboard
       if (resets_seen > 0 && po_valid === 1'b1 && po_ready === 1'b1) begin
         note_progress();
         check_transfer();
+        stalled_edges = 0;
+      end else if (po_valid === 1'b1) begin
+        stalled_edges++;
       end
     end
   end
@@ -180,6 +205,7 @@ module tb_output_scoreboard
         pointer++;
       in_prefix = 0;
       unchecked = 0;
+      stalled_edges = 0;
       settle();
     end
   end

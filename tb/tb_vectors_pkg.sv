@@ -16,6 +16,13 @@ package tb_vectors_pkg;
   localparam int  ERROR_LIMIT = 10;
   localparam real DRIVE_SKEW = 0.2;
 
+  // po_ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_BURSTS = 1;
+  localparam int READY_TOGGLE = 2;
+  localparam int READY_SINGLE = 3;
+  localparam int READY_LAST = 4;
+
   vector_list_t stimulus;
   vector_list_t expected;
 
@@ -24,6 +31,9 @@ package tb_vectors_pkg;
   int unsigned last_progress = 0;
   int          error_count = 0;
   int          checked_words = 0;
+
+  // cycles for which po_ready is held low on the driver's request
+  int          ready_hold = 0;
 
   // figures
   int unsigned input_cycles[$];
@@ -48,6 +58,16 @@ package tb_vectors_pkg;
 
   function automatic string describe(logic [29:0] data, logic [2:0] markers);
     return $sformatf("%08h sof %0b eol %0b eof %0b", data, markers[2], markers[1], markers[0]);
+  endfunction
+
+  // CRC-32 of the pixel words taken as 32-bit little-endian words, as zlib computes it
+  function automatic logic [31:0] fold_crc(logic [31:0] crc, logic [29:0] data);
+    logic [31:0] word;
+
+    word = {2'b00, data};
+    for (int index = 0; index < 32; index++)
+      crc = (crc >> 1) ^ (32'hedb88320 & {32{crc[0] ^ word[index]}});
+    return crc;
   endfunction
 
   function automatic vector_list_t load(string path);
@@ -78,6 +98,8 @@ package tb_vectors_pkg;
       second = -1;
       if (line[0] == "w")
         void'($sscanf(rest, "%h %h", data, flags));
+      else if (line[0] == "x")
+        void'($sscanf(rest, "%d %h", first, second));
       else
         void'($sscanf(rest, "%d %d", first, second));
 
