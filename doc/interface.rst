@@ -190,19 +190,71 @@ complete grid packet arrives, whatever nodes it has already written.
 Whether a discarded grid packet writes the memory cannot be seen at the
 ports, and is left to the implementation.
 
-Resources shared by packets and frames
---------------------------------------
+Ordering and conflicts
+----------------------
 
 Packets and frames never overlap in time, because a word after a closed frame
-is accepted only when that frame has drained. The results are:
+is accepted only when that frame has drained. The grid interpolator reads the
+grid only while a frame is open or in flight, so a grid packet never writes
+the grid memory while it is read. A frame never sees a mixture of old and new
+configuration or grid.
 
-* A grid packet never writes the grid memory while the interpolator reads it.
-  The interpolator reads the grid only while a frame is open or in flight.
-* A configuration change applies from the first pixel of the next frame.
-  A frame never sees a mixture of old and new configuration.
-* A packet between two frames is accepted after the first frame's last
-  pixel has entered the output buffer. The output buffer may still be
-  delivering that frame downstream while the packet is read.
+The output buffer and the port register hold at most four pixels. When the
+word after a closed frame is accepted, at most four pixels of that frame are
+therefore still to be transferred at ``po_*``.
+
+Where two requests meet on one resource, the outcome is as follows.
+
+============================== =============================================
+Case                           Outcome
+============================== =============================================
+word offered in flush or drain A first pixel or header offered after a frame
+                               closed by ``pi_eof`` is accepted only once the
+                               closed frame has drained. A first pixel or
+                               header that closed the frame itself is
+                               accepted and held, and the word after it
+                               waits in the same way.
+``pi_sof`` in an open frame    The frame is closed as described under Frames,
+                               and the word starts the next frame or packet
+                               once the closed frame has drained.
+grid packet after a frame      The header is read only after the frame has
+                               drained, so the frame is computed with the old
+                               grid to its last pixel. The next frame uses
+                               the new grid if the packet is complete, and
+                               zero offsets if it is not.
+configuration while draining   A configuration packet after a frame may be
+                               read while pixels of that frame wait in the
+                               output buffer. Those pixels are final, and the
+                               new values apply from the next frame's first
+                               pixel.
+packet just before a frame     A complete packet applies to the frame whose
+                               first pixel follows it, however few cycles
+                               later.
+configuration and grid packets Their order between two frames is free. The
+                               last complete configuration packet applies.
+                               The grid-valid flag follows the last grid
+                               header, and is set only if that packet is
+                               complete.
+``po_ready`` low at last pixel The pixel and ``po_eof`` stay on the port with
+                               ``po_valid`` high until ``po_ready`` rises.
+                               The last pixel is already in the output
+                               buffer, so the next packet or first pixel is
+                               accepted meanwhile. The next frame's first
+                               pixel follows the held one.
+reset during a packet          The packet is discarded, whatever part of it
+                               has arrived. Its remaining words are stray
+                               words after reset and are discarded as well.
+                               The configuration is at its reset values and
+                               the grid-valid flag is clear.
+reset during a flush or drain  The closed frame is cut. Its pixels not yet
+                               transferred are lost, ``po_eof`` among them,
+                               and a first pixel or header held after it is
+                               discarded.
+reset with the output stalled  ``po_valid`` falls within the time given under
+                               Reset, without a transfer. The stalled pixel
+                               is lost, and no pixel of the cut frame is
+                               transferred after reset.
+============================== =============================================
 
 Function
 --------
@@ -236,7 +288,8 @@ grid interpolation lead    none visible at the ports
 ========================== ==================================================
 
 ``pi_ready`` can fall at any cycle. Upstream must hold ``pi_valid`` and the
-word until it is accepted. ``po_valid`` is never withdrawn without a transfer.
+word until it is accepted. ``po_valid`` is never withdrawn without a transfer,
+except by a reset.
 
 Reset
 -----

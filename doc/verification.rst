@@ -15,6 +15,27 @@ committed vectors still match the model. A port checker holds the reset
 timing of the interface, the hold of a stalled output word and the absence
 of unknown values on ``pi_ready``, ``po_valid`` and the markers after reset.
 
+The vectors also carry these checks, each placed by the generator:
+
+================= ===========================================================
+Check             Fails when
+================= ===========================================================
+row checksum      the CRC-32 of an output row's data differs from the
+                  model's, for the rows of a tall frame that are not compared
+                  word by word (their markers still are)
+drain point       the word after a closed frame is accepted while more than
+                  four pixels of that frame are still to be transferred
+overlap           the last pixel of a frame is transferred before the input
+                  has accepted the words sent after that frame up to a marked
+                  point
+last-pixel stall  in the ``po_ready`` pattern that falls with each frame's
+                  last pixel, a last pixel is transferred without a stall
+stalled reset     a reset that the vectors place on a stalled output finds no
+                  output word waiting
+================= ===========================================================
+
+The drain point is set on every closed frame of every run.
+
 Runs
 ----
 
@@ -30,29 +51,100 @@ idle                   clock running with no valid words, then a frame with
 half_rate              valid every other cycle
 stalls (seeds 1, 2)    random stalls on both sides
 output_toggle          single-cycle ``po_ready`` stalls and ``po_ready``
-                       toggling every cycle
+                       toggling every cycle, then ``po_ready`` low for 100
+                       cycles from the first cycle of each last pixel, with
+                       a configuration packet read in that time
 even_stall             ``pi_valid`` withheld in the cycle after every
                        even-column pixel
-reset                  resets in mid-frame, in flush and drain, with traffic
-                       offered around them and a first pixel in the first
-                       cycle after reset
+reset                  resets in mid-frame, in a flush and in a drain at
+                       full rate, inside packets and with the output stalled,
+                       with traffic offered around them and a first pixel in
+                       the first cycle after reset
 malformed              frames without ``pi_eof``, ``pi_sof`` in an open frame,
                        short and long lines, truncated, overlong,
                        wrong-count and reserved packets, words before a
                        first pixel
 edges                  x0 = -4 and x0 = 3524 with width 3840, ramps and steps
-                       at every border, offsets at +-48 and fractions 0 and 15
+                       at every border, offsets at +-48 and fractions 0 and
+                       15, a frame of 520 lines compared in full
 grid_config            partial grid after reset, complete grid,
-                       configuration change between frames, back-to-back
-                       frames, last frame followed by an idle upstream
+                       configuration change between frames, a grid packet
+                       read while the last pixel of the frame before it
+                       waits, back-to-back frames, last frame followed by an
+                       idle upstream
+tall                   one frame of 2320 lines over node rows 0 to 9 and the
+                       row clamp at 2304, with a different value at every
+                       node, compared in full
 ====================== ======================================================
+
+The tall run is not among the sign-off runs. Its 1.19 million cycles take
+about 8 s, more than the 6.5 s of the eleven other runs together, and the gate-level and
+mutant checks repeat every run many times. ``make bench-tall`` runs it on the
+RTL, built by ``scripts/bench_run.py`` with behavioural models of the clock
+gate and the two macros.
+
+Ordering and conflicts
+----------------------
+
+Every case of the Chert-CAC interface, section Ordering and conflicts, is
+shown by a run. The scoreboard compares each run with the model throughout.
+
+============================== ============================ ===================
+Case                           Outcome                      Run and check
+============================== ============================ ===================
+word offered in flush or drain accepted once at most four   every run, drain
+                               pixels of the closed frame   point
+                               remain
+``pi_sof`` in an open frame    frame closed, word starts    malformed,
+                               the next frame or packet     scoreboard and
+                               after the drain              drain point
+grid packet after a frame      old grid to the frame's      grid_config,
+                               end, new grid from the next  overlap and
+                               frame                        scoreboard;
+                                                            malformed, grid
+                                                            header closing a
+                                                            frame in mid-line
+configuration while draining   read while the last pixel    output_toggle,
+                               waits, applies from the      overlap and
+                               next frame                   scoreboard
+packet just before a frame     applies to that frame        workload,
+                                                            scoreboard
+configuration and grid packets order free                   workload and
+                                                            reset
+                                                            (configuration
+                                                            first),
+                                                            grid_config (grid
+                                                            first), scoreboard
+``po_ready`` low at last pixel pixel and ``po_eof`` held,   output_toggle and
+                               next packet read meanwhile   grid_config,
+                                                            last-pixel stall,
+                                                            port checker hold,
+                                                            overlap
+reset during a packet          packet discarded, reset      reset (inside a
+                               configuration, grid-valid    configuration and
+                               clear                        a grid packet),
+                                                            scoreboard
+reset during a flush or drain  frame cut, held word         reset (1200 and
+                               discarded                    2566 cycles after
+                                                            the last word),
+                                                            scoreboard
+reset with the output stalled  ``po_valid`` falls without a reset, stalled
+                               transfer, the pixel is lost  reset and port
+                                                            checker reset
+                                                            timing
+============================== ============================ ===================
+
+The reset 2566 cycles after the last word of a full-rate frame reaches the
+input unit in its drain, and the one after 1200 cycles in its flush. Both
+were confirmed once with a probe in a copy of the bench, since the bench
+itself does not look inside the design.
 
 Results
 -------
 
 The figures below come from ``signoff run signoff/chert_cac.toml --only
-lock,design,bench,coverage,mutants`` on the RTL at the commit that the
-README's target table names.
+lock,design,bench,coverage,mutants`` with the bench and vectors of this
+revision, on the RTL at the commit that the README's target table names.
 
 ======================== ============ ==========
 Figure                   Result       Bar
@@ -65,6 +157,33 @@ branch coverage          96.9%        >= 90%
 mutants, all modules     26 of 30     >= 26
 mutants, control logic   17 of 20     >= 14
 ======================== ============ ==========
+
+Checks on broken copies
+-----------------------
+
+``make bench-bad`` gives each check of the vectors and the tall run a broken
+copy of the RTL or of the vectors, and passes only when the run fails with
+that check's message.
+
+================= ============================================ ==============
+Check             Broken copy                                  Run
+================= ============================================ ==============
+drain point       the input unit leaves its drain without      workload
+                  waiting for the datapath to empty
+overlap           the input unit also waits for ``po_valid``   output_toggle
+                  to fall before it leaves its drain
+last-pixel stall  the last-pixel ``po_ready`` pattern with a    output_toggle
+                  stall of 0 cycles
+row checksum      the CRC of one row of the 520-line frame     edges
+                  changed
+stalled reset     a stalled reset placed inside a              reset
+                  configuration packet, with no output word
+tall run          the grid's row clamp at 2303 instead of 2304 tall
+================= ============================================ ==============
+
+With the first copy only the drain point fails, and with the second only the
+overlap. The scoreboard finds every output word as expected in both. The
+row clamp copy passes the eleven sign-off runs in the same build.
 
 Gate-level simulation
 ---------------------
@@ -152,10 +271,13 @@ count.
 Known gaps
 ----------
 
-* The tallest test frame has 520 lines, so grid node rows 4 to 9 and the
-  row clamp at 2304 are checked by the model's own tests only. In that frame
-  rows 0 to 7, 248 to 271 and 504 to 519 are compared word by word and the
-  other rows by their markers.
+* Grid node rows 4 to 9 and the row clamp at 2304 are reached only by the
+  tall run, which is outside the sign-off runs. It is not simulated on the
+  netlists, and it does not count for coverage or mutants.
+* The gate-level runs above used the bench before the checks of the vectors
+  and the new cases of the output_toggle, reset and grid_config runs. The
+  bench has not been run on the netlists since. The next whole sign-off run
+  does so.
 * The check that ``pi_ready`` is low during line completion and flush allows
   two extra words, because the interface gives no exact cycle for the fall.
 * The reference model and its second implementation come from the same
