@@ -158,7 +158,7 @@ ci:
 	signoff run signoff/chert_cac.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early -j 8
 	python3 scripts/clock_gate_share.py $(RESULTS)/3_3_place_gp.odb
 	python3 scripts/slvt_share.py $(RESULTS)/3_3_place_gp.odb
-	$(MAKE) check-floorplan-bad check-shares-bad check-reset-bad
+	$(MAKE) check-floorplan-bad check-shares-bad check-reset-bad bench-tall bench-bad
 
 check-floorplan: place
 
