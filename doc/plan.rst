@@ -333,14 +333,43 @@ wire estimate uses M5's resistance, because the tree's wires run on M4 to
 M7. With the stock estimate of the lowest layers the tree came out 600 ps
 deep.
 
-After the tree, ``flow/clock_balance.tcl`` puts delay buffers ahead of any
-line or grid macro's clock gate, and ahead of any register on a port path,
-whose clock arrives more than 15 ps before the mean register arrival at SS.
-A macro is clocked through its own gate, which drives its clock pin alone, so
-without this it could be clocked a branch's depth before the registers that
-read it, and each read bit would need that much hold delay. The registers on
-port paths must lie within 5% of the period of the mean, because the port
-budgets count from it.
+Each line or grid macro is clocked through its own gate, which drives the
+macro's clock pin alone. These gates are ICGx4 cells, sized before the tree
+is built, because an ICGx1 gave 390 ps of slew at the macro's pin at SS.
+
+After the tree, ``flow/clock_balance.tcl`` completes it in three steps at
+the slow corner. A leaf net whose clock pins see more than 35 ps in the
+placement estimate, or whose registers spread over more than 50 um of half
+perimeter, is split into groups of one 20 um square each, with a buffer among
+the registers of each group. The estimate reads about 20 ps below the routed
+slew, and the sign-off limit is 60 ps at a clock pin. Then delay buffers are
+put ahead of any macro's clock gate, and ahead of any register on a port
+path, whose clock arrives more than 15 ps before the mean register arrival.
+Without them a macro would be clocked a branch's depth before the registers
+that read it, and each read bit would need that much hold delay. A register
+on a port path that arrives more than 30 ps after the mean is moved one level
+up its branch, to the input of its leaf buffer. The registers on port paths
+must lie within 5% of the period of the mean, because the port budgets count
+from it.
+
+Clock nets are routed with the LEF's width and spacing, from the tree to the
+final layout, and the ECO keeps that rule. The tree builder's default gives
+its upper nets double spacing. That rule was dropped for two reasons.
+Sign-off times every clock net with the coupling capacitance of its
+extracted neighbours counted as load, so the delay and slew of the narrower
+spacing are in the signed-off figures. Also, clock nets under the
+double-spacing rule that the ECO routed again ended beside the M1 and M2
+rails with 924 spacing violations that the detailed router did not clear
+(a rule that holds only until the ECO is no rule). The cost is the
+crosstalk delay and noise that wider spacing would reduce, which no check
+of this flow analyses.
+
+Hold is repaired at FF with a 10 ps margin after the tree and again at
+global routing, and the ECO repairs what is left with the parasitics
+extracted from the routed layout. From one placement, a 15 ps margin took
+3,095 hold buffers after the tree and 10 ps took 1,616 (runs/tree_stage.rst). ASAP7 has one set of extraction rules, so
+the slow and fast corners read the same parasitics, each corner on its own
+as sign-off reads them.
 
 ``rst_n`` is synchronized by two flops at the west edge (``cac_sync``) and
 distributed through registered copies, one for each region that holds reset

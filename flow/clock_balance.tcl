@@ -1,5 +1,6 @@
-# Clock arrival balancing after the tree, ahead of timing repair. Sourced by post_cts.tcl once the
-# constraints are read again with the tree built, so that clocks are propagated.
+# Clock tree completion after the tree builder, ahead of timing repair, and again in the ECO on the
+# routed database. Sourced once the constraints are read again with the tree built, so that clocks
+# are propagated.
 #
 # The tree builder hangs every clock gate on one upper tree and builds a branch below each. A macro's
 # clock gate drives the macro's clock pin alone, so the macro is clocked at the gate, about the depth
@@ -7,9 +8,14 @@
 # runs/second_route.rst). Every read bit then needs that much hold delay, and every write path loses
 # it. Delay buffers ahead of the gate's clock pin bring the macro's clock pin to the registers' mean.
 #
+# The 47 ungated registers get a tree of two levels whose leaf nets span up to 71 um, and a few
+# gated branches end in leaves as wide. Those leaves reached 108 ps of clock-pin slew at SS once
+# routed (runs/timing_eco.rst), so wide or slow leaf nets are split into groups of one 20 um square
+# each, with a buffer among the registers of each group.
+#
 # Registers on port paths must lie within the specification's window of the mean arrival (5% of the
-# period or 30 ps). One that arrives early gets a delay buffer on its own clock pin; one that
-# arrives late is reported, since only a change of the tree can move it.
+# period or 30 ps). One that arrives early gets a delay buffer on its own clock pin. One that arrives
+# late is moved one level up its branch, to the input of its leaf buffer, and then raised as needed.
 
 namespace eval ::clock_balance {
   variable tolerance 15e-12
@@ -132,6 +138,91 @@ namespace eval ::clock_balance {
     return $regs
   }
 
+  # Leaf nets whose clock pins see more than the slew limit, or whose registers spread wider than
+  # the span, get one buffer for each 20 um square of their registers, placed among them, so that
+  # the long wire ends at a buffer input. Returns the split nets.
+  proc split_leaves {corner slew_ps span_um} {
+    variable count
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set candidates [dict create]
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+      if {[get_property $pin slew_max] > $slew_ps} {
+        dict set candidates [db_name [get_nets -of_objects $pin]] slew
+      }
+    }
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match DFF* [[[$iterm getInst] getMaster] getName]]} { incr sinks }
+        if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr sinks }
+      }
+      if {$sinks < 4} continue
+      set box [$net getTermBBox]
+      if {[$box dx] + [$box dy] > $span_um * $dbu} { dict set candidates [$net getName] span }
+    }
+
+    set square [expr {20 * $dbu}]
+    set split {}
+    dict for {net_name reason} $candidates {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} { error "clock_balance: no net $net_name in the database" }
+      set groups [dict create]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
+        lassign [$inst getLocation] x y
+        dict lappend groups "[expr {$x / $square}],[expr {$y / $square}]" \
+          [list "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
+      }
+      if {[dict size $groups] < 2 && $reason eq "span"} continue
+      dict for {key pins} $groups {
+        set names {}
+        set xs 0
+        set ys 0
+        foreach pin $pins {
+          lassign $pin name x y
+          lappend names $name
+          incr xs $x
+          incr ys $y
+        }
+        set n [llength $pins]
+        set cell [expr {$n > 16 ? "BUFx12_ASAP7_75t_L" : ($n > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L")}]
+        incr count
+        insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $names \
+          -location [list [expr {double($xs) / $n / $dbu}] [expr {double($ys) / $n / $dbu}]] \
+          -buffer_name "clock_split_$count" -net_name "clock_split_net_$count"
+      }
+      puts "clock_balance: $net_name ($reason) split in [dict size $groups]"
+      lappend split $net
+    }
+    return $split
+  }
+
+  # A late port register is moved from its leaf net to the input net of the leaf's buffer. Returns
+  # the nets whose sinks changed.
+  proc lift {reg late_ps} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $reg]
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts [format "clock_balance: port register %s late by %.1f ps, with no buffer to step over" $reg $late_ps]
+      return {}
+    }
+    set parent [[$driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    puts [format "clock_balance: port register %s late by %.1f ps, moved from %s to %s" $reg $late_ps \
+      [$net getName] [$parent getName]]
+    return [list $net $parent]
+  }
+
   proc run {corner} {
     variable tolerance
     set block [ord::get_db_block]
@@ -161,6 +252,7 @@ namespace eval ::clock_balance {
     # registers on port paths
     set target [mean $corner]
     set items {}
+    set moved {}
     dict for {reg side} [port_registers] {
       set inst [$block findInst $reg]
       if {$inst eq "NULL"} { error "clock_balance: no instance $reg in the database" }
@@ -168,14 +260,15 @@ namespace eval ::clock_balance {
       if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
       if {[$inst findITerm CLK] eq "NULL"} { error "clock_balance: $reg has no CLK pin" }
       set arrival [latency [get_pins "$reg/CLK"] $corner]
-      if {$arrival > $target + $tolerance} {
-        puts [format "clock_balance: port register %s (%s) late by %.1f ps" $reg $side [expr {($arrival - $target) * 1e12}]]
-      } else {
-        lappend items [list "port register $reg ($side)" "$reg/CLK" "$reg/CLK"]
+      if {$arrival > $target + 2 * $tolerance} {
+        lappend moved {*}[lift $reg [expr {($arrival - $target) * 1e12}]]
       }
+      lappend items [list "port register $reg ($side)" "$reg/CLK" "$reg/CLK"]
     }
+    if {[llength $moved]} { estimate_parasitics -placement }
     raise_all $items $corner $target
     variable count
-    puts "clock_balance: $count delay buffers"
+    puts "clock_balance: $count buffers"
+    return $moved
   }
 }

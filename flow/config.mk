@@ -51,9 +51,13 @@ export PRE_CTS_TCL = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Slot registers' outputs reached 337 ps at SS after routing against Liberty's 320 ps, so
+# repair_design aims a fifth below the limit (runs/timing_eco.rst)
+export SLEW_MARGIN = 20
 
 # routing and final report
 # per-layer routing capacity, set in the hook so that placement does not read it
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
 export OR_SEED = 1
 export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = flow/final_corners.tcl

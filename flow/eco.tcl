@@ -1,11 +1,10 @@
 # Clock and timing ECO on the routed database. Writes 6_1_fill.odb of its own variant, from which the
 # final report and the GDS are made again.
 #
-# The first round mends the clock: the macro clock gates drive their macro's clock pin with a slew of
-# about 390 ps at SS, above Liberty's 320 ps, some leaf nets reach their registers with more than the
-# 60 ps that sign-off allows at a clock pin, and a scan-chain end on a port path arrives 55 ps after
-# the mean, outside the 44 ps window. The second round repairs slew, setup and hold on the parasitics
-# extracted after the first.
+# The first round mends what is left of the clock after routing: leaf nets whose clock pins see more
+# than 50 ps at SS, and registers on port paths outside the window of the mean arrival. The second
+# round repairs slew, setup and hold on the parasitics extracted after the first. Clock nets keep the
+# LEF's rules, as the tree built them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set_thread_count $::env(NUM_CORES)
@@ -143,14 +142,6 @@ proc route_changes {before label {nets {}}} {
   detailed_route_eco $label
 }
 
-# The tree's root nets carry a non-default rule of double spacing. Routed again in an ECO, their
-# wires beside the M1 and M2 rails were left as spacing violations of that rule that the router
-# did not clear (924 of them, runs/timing_eco.rst), so the rule is taken off every clock net.
-# Their wires keep the spacing that they were routed with, and new wires get the LEF's.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
-}
-
 read_parasitics $::env(ECO_SPEF)
 slacks "routed"
 
@@ -158,23 +149,10 @@ slacks "routed"
 set before [snapshot]
 remove_fillers
 global_route -start_incremental
-set moved_nets {}
 
-# macro clock gates
-set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-    set gate [$iterm getInst]
-    if {[$iterm isOutputSignal] && [[$gate getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-      $gate swapMaster $strong
-      puts "eco: [$gate getName] to ICGx4"
-    }
-  }
-}
-
-# A port register later than 30 ps after the mean is moved one level up its branch, to the input
-# of its leaf buffer. Early ones get delay buffers as after the tree, once the leaf nets are split.
+# Leaves over 50 ps at SS are split as after the tree. A port register later than 30 ps after the
+# mean is moved one level up its branch, and early ones get delay buffers.
+set moved_nets [::clock_balance::split_leaves slow 50.0 1000.0]
 set target [::clock_balance::mean slow]
 set early {}
 dict for {reg side} [::clock_balance::port_registers] {
@@ -185,62 +163,8 @@ dict for {reg side} [::clock_balance::port_registers] {
   if {$arrival < $target - 30e-12} {
     lappend early [list "port register $reg ($side)" "$reg/CLK" "$reg/CLK"]
   } elseif {$arrival > $target + 30e-12} {
-    set iterm [$inst findITerm CLK]
-    set net [$iterm getNet]
-    set driver ""
-    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      puts [format "eco: port register %s late by %.1f ps, with no buffer to step over" $reg [expr {($arrival - $target) * 1e12}]]
-      continue
-    }
-    set parent [[$driver findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $parent
-    lappend moved_nets $net $parent
-    puts [format "eco: port register %s late by %.1f ps, moved from %s to %s" $reg \
-      [expr {($arrival - $target) * 1e12}] [$net getName] [$parent getName]]
+    lappend moved_nets {*}[::clock_balance::lift $reg [expr {($arrival - $target) * 1e12}]]
   }
-}
-# Leaf nets whose clock pins see more than 50 ps at SS get one buffer for each 20 um square of
-# their registers, placed among them, so that the long wire ends at a buffer input.
-set slow_nets [dict create]
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-  if {[get_property $pin slew_max] > 50.0} {
-    dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
-  }
-}
-set square [expr {20 * $dbu}]
-foreach net_name [dict keys $slow_nets] {
-  set net [$block findNet [string map {"\[" "\\\[" "\]" "\\\]"} $net_name]]
-  if {$net eq "NULL"} { error "eco: no net $net_name in the database" }
-  set groups [dict create]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    dict lappend groups "[expr {$x / $square}],[expr {$y / $square}]" \
-      [list "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
-  }
-  dict for {key pins} $groups {
-    set names {}
-    set xs 0
-    set ys 0
-    foreach pin $pins {
-      lassign $pin name x y
-      lappend names $name
-      incr xs $x
-      incr ys $y
-    }
-    set n [llength $pins]
-    set cell [expr {$n > 16 ? "BUFx12_ASAP7_75t_L" : ($n > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L")}]
-    incr ::clock_balance::count
-    insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $names \
-      -location [list [expr {double($xs) / $n / $dbu}] [expr {double($ys) / $n / $dbu}]] \
-      -buffer_name "clock_split_$::clock_balance::count" -net_name "clock_split_net_$::clock_balance::count"
-  }
-  puts "eco: $net_name split in [dict size $groups]"
-  lappend moved_nets $net
 }
 
 ::clock_balance::raise_all $early slow $target
@@ -253,7 +177,7 @@ slacks "after the clock round"
 # timing round
 set before [snapshot]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 legalize $before
