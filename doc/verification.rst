@@ -138,16 +138,58 @@ Power at idle and half rate
 
 ``scripts/power_ratio.py`` simulates the workload, idle and half-rate runs of
 the testbench on the final netlist in Verilator, with no cell delays, and
-reads the activity of each run's window into OpenSTA with the parasitics
-extracted from the layout, at the typical corner. The idle window is the
-idle cycles after reset, and a loaded window runs from the first image word
-until the last expected word has been taken. The shares are of standard-cell
-power, the macros left out. Glitch power is not counted. Verilator evaluates
-the kit's flop and latch primitives so that data races through a chain of
-flops on one edge, so the script replaces those two primitives by modules
-that schedule like ``always_ff`` and ``always_latch``, and it makes the
-fakeram write a plain store. The bench must pass on the netlist for a run to
-count.
+reads the activity of each measured window into OpenSTA with the parasitics
+extracted from the layout, at the typical corner. The shares are of
+standard-cell power, the macros left out. Glitch power is not counted.
+Verilator evaluates the kit's flop and latch primitives so that data races
+through a chain of flops on one edge, so the script replaces those two
+primitives by modules that schedule like ``always_ff`` and ``always_latch``,
+and it makes the fakeram write a plain store. The bench must pass on the
+netlist for a run to count.
+
+Full load and half rate are measured in the steady window of the run's first
+frame, which opens at the frame's first output word and closes at its last
+input word. In that window the pipeline is full and the input is taken at the
+run's own rate, every cycle in the workload and every other cycle in the
+half-rate run, which is the condition that the half-rate target names. The
+idle window holds the idle cycles after reset. Both shares are taken of the
+steady full load.
+
+A frame's fill and flush are left out of the judged windows because their
+rate does not follow the input. The 2565 flush advances after the last input
+word run every cycle at any input rate, and the half-rate run's flush draws
+the same standard-cell power as the workload's (49.3 mW). During the fill the
+stages behind the window hold no valid pixel. The flush is the same for every
+frame height, so in the 16-line test frames it takes 14% of the half-rate run
+while in a frame of full height its share is small. The whole loaded runs,
+from the first image word to the last expected output word, are still
+measured, and the half-rate and idle shares of the whole workload run are
+printed beside the judged figures, marked as a comparison.
+
+================== ========= ============================================ ==================
+Window             Run       Extent                                       Use
+================== ========= ============================================ ==================
+workload_steady    workload  first frame's first output word to its last  full load
+                             input word
+half_rate_steady   half_rate the same                                     half-rate share,
+                                                                          limit 60%
+idle               idle      32 cycles after reset to the first offered   idle share,
+                             word                                         limit 15%
+workload_whole     workload  first image word to the last expected        comparison
+                             output word
+half_rate_whole    half_rate the same                                     comparison
+================== ========= ============================================ ==================
+
+Windows open and close on falling clock edges, so each holds whole cycles.
+The script prints every window's standard-cell power by group (clock
+buffers, clock gates, flops and combinational logic) beside the macros'
+power, then the shares against their limits. It exits with 1 when a share is
+over its limit and with 2 when a window could not be measured. With ``--out``
+it keeps each window's dump in the given folder, with a text file beside it
+that names the test, the window, the scope and the window's times, and a
+copy of the report. ``--check-bad`` judges the idle share again with the
+full-load dump in place of the idle one, which must fail with 1
+(``make check-power-bad``).
 
 Known gaps
 ----------

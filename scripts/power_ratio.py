@@ -8,6 +8,7 @@ import json
 import mmap
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -15,8 +16,23 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM = os.path.join(FLOW_HOME, "platforms/asap7")
-RUNS = {"workload": "load", "idle": "idle", "half_rate": "load"}
-LIMITS = {"idle": 0.15, "half_rate": 0.60}
+# measured windows, each a test of the bench and a window of its power_ratio_tb
+WINDOWS = {
+    "workload_steady": ("workload", "steady"),
+    "half_rate_steady": ("half_rate", "steady"),
+    "idle": ("idle", "idle"),
+    "workload_whole": ("workload", "load"),
+    "half_rate_whole": ("half_rate", "load"),
+}
+FULL_LOAD = "workload_steady"
+LIMITS = {"idle": 0.15, "half_rate_steady": 0.60}
+# the shares as measured before the steady windows, each against the whole workload run
+COMPARED = {"half_rate": "half_rate_whole", "idle": "idle"}
+OPENING = {
+    "steady": "from the first frame's first output word to its last input word",
+    "load": "from the first image word to the last expected output word",
+    "idle": "from 32 cycles after reset to the first offered word",
+}
 ANNOTATED_SHARE = 0.90
 SCOPE = "power_ratio_tb/bench/dut"
 NUMBER = r"([-+0-9.eE]+)"
@@ -55,7 +71,10 @@ set_propagated_clock [all_clocks]
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 puts "pins [expr {[llength [get_pins -hierarchical *]] + [llength [get_ports *]]}]"
 report_power -digits 6
+puts "macros"
 report_power -digits 6 -instances [get_cells -filter "ref_name =~ fakeram*"]
+puts "clock gates"
+report_power -digits 6 -instances [get_cells -filter "ref_name =~ ICG*"]
 """
 
 PRIMITIVES = """
@@ -166,8 +185,13 @@ def build_bench(netlist, work):
 
 
 def simulate(binary, work, name, period_ns):
-    command = [binary, f"+test={name}", f"+period_ns={period_ns}", f"+window={RUNS[name]}",
-               f"+vcd={os.path.join(work, name + '.vcd')}"]
+    test, window = WINDOWS[name]
+    dump = os.path.join(work, name + ".vcd")
+
+    # a kept copy may be a hard link to the last dump, so the dump is replaced, not rewritten
+    if os.path.exists(dump):
+        os.remove(dump)
+    command = [binary, f"+test={test}", f"+period_ns={period_ns}", f"+window={window}", f"+vcd={dump}"]
     started = time.time()
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     with open(os.path.join(work, name + ".log"), "w") as stream:
@@ -193,7 +217,7 @@ def read_run(work, name, period_ns):
 
     # Only the workload marks the pixels that the bench measures. Its loaded window must match
     # the window that the dump took, up to the half cycle from edge to falling edge.
-    if "load_start_ns" in figures and RUNS[name] == "load":
+    if "load_start_ns" in figures and WINDOWS[name][1] == "load":
         offsets = [figures["window_start_ns"] - figures["load_start_ns"],
                    figures["window_end_ns"] - figures["load_end_ns"]]
         if not all(0 < offset <= period_ns for offset in offsets):
@@ -225,31 +249,80 @@ def cut_dump(path, end_ps):
         stream.write(f"#{end_ps}\n".encode())
 
 
+def instance_rows(text):
+    return [float(row[3]) * 1e3 for row in re.findall(r"^\s*" + r"\s+".join([NUMBER] * 4) + r"\s+(\S+)$", text, re.M)]
+
+
 def measure_power(odb, spef, vcd, libraries, log):
+    """Power in mW by group, with the clock group split into clock gates and clock buffers."""
     output = run_openroad(POWER_TCL, log, {"POWER_ODB": odb, "POWER_SPEF": spef, "POWER_VCD": vcd,
                                            "POWER_LIBS": " ".join(libraries), "POWER_SCOPE": SCOPE,
                                            "POWER_SDC": os.path.join(ROOT, "flow/constraints/func.sdc")})
     annotated = re.search(r"Annotated (\d+) pin activities", output)
     pins = re.search(r"^pins (\d+)$", output, re.M)
-    total = re.search(r"^Total\s+" + r"\s+".join([NUMBER] * 4), output, re.M)
-    macros = re.findall(r"^\s*" + r"\s+".join([NUMBER] * 4) + r"\s+(\S+)$", output, re.M)
-    if not (annotated and pins and total and macros):
+    groups = {name.lower(): float(row[3]) * 1e3 for name, *row in
+              re.findall(r"^(Sequential|Combinational|Clock|Macro|Total)\s+" + r"\s+".join([NUMBER] * 4), output, re.M)}
+    parts = re.split(r"^(?:macros|clock gates)$", output, flags=re.M)
+    if not (annotated and pins and len(groups) == 5 and len(parts) == 3):
         raise MeasureError(f"cannot read the power report {log}")
+    macros, gates = instance_rows(parts[1]), instance_rows(parts[2])
+    if not macros or not gates:
+        raise MeasureError(f"the power report {log} lists no macros or no clock gates")
     if int(annotated.group(1)) < ANNOTATED_SHARE * int(pins.group(1)):
         raise MeasureError(f"{vcd} annotates {annotated.group(1)} of {pins.group(1)} pins, see {log}")
-    total_mw = float(total.group(4)) * 1e3
-    macro_mw = sum(float(row[3]) for row in macros) * 1e3
-    return total_mw, macro_mw
+
+    # OpenSTA counts the clock gates into its clock group
+    power = {"total": groups["total"], "macros": sum(macros), "clock gates": sum(gates),
+             "flops": groups["sequential"], "combinational": groups["combinational"]}
+    power["clock buffers"] = groups["clock"] - power["clock gates"]
+    power["cells"] = power["total"] - power["macros"]
+    return power
+
+
+def keep_activity(out, work, runs, powers, period_ns, lines):
+    """Link or copy each measured dump into out, with its window beside it, and write the report."""
+    os.makedirs(out, exist_ok=True)
+    for name in powers:
+        test, window = WINDOWS[name]
+        run = runs[name]
+        dump = os.path.join(work, name + ".vcd")
+        kept = os.path.join(out, name + ".vcd")
+        if os.path.exists(kept):
+            os.remove(kept)
+        try:
+            os.link(dump, kept)
+        except OSError:
+            shutil.copyfile(dump, kept)
+        with open(os.path.join(out, name + ".txt"), "w") as stream:
+            stream.write(f"dump {name}.vcd\n"
+                         f"test {test}\n"
+                         f"window {window}, {OPENING[window]}\n"
+                         f"scope {SCOPE}\n"
+                         f"start {run['window_start_ns']:.3f} ns\n"
+                         f"end {run['window_end_ns']:.3f} ns\n"
+                         f"cycles {run['window_cycles']:.0f} of {period_ns} ns\n")
+    with open(os.path.join(out, "power_report.txt"), "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def describe(name, power, run, dump):
+    return (f"{name}: standard cells {power['cells']:.3f} mW (clock buffers {power['clock buffers']:.3f}, "
+            f"clock gates {power['clock gates']:.3f}, flops {power['flops']:.3f}, combinational "
+            f"{power['combinational']:.3f}), macros {power['macros']:.3f} mW, total {power['total']:.3f} mW, "
+            f"window {run['window_start_ns']:.3f} to {run['window_end_ns']:.3f} ns ({run['window_cycles']:.0f} "
+            f"cycles), simulated in {run['seconds']:.0f} s, dump {os.path.basename(dump)}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", default=os.path.join(ROOT, "build/flow/results/asap7/chert_cac/base/6_final.odb"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build/power"))
+    parser.add_argument("--out", help="folder that keeps each measured window's dump, its window and the report")
+    parser.add_argument("--jobs", type=int, default=3, help="simulations and power runs at a time")
     parser.add_argument("--estimate", action="store_true",
                         help="estimate parasitics from placement when the database is not routed (development only)")
     parser.add_argument("--check-bad", action="store_true",
-                        help="judge the idle share again from the last run's files with the workload's dump in place "
+                        help="judge the idle share again from the last run's files with the full-load dump in place "
                              "of the idle run's, which must fail")
     arguments = parser.parse_args()
     odb = os.path.abspath(arguments.odb)
@@ -259,6 +332,8 @@ def main():
     lines = []
     report = os.path.join(work, "power_ratio_bad.txt" if arguments.check_bad else "power_ratio.txt")
     limits = {"idle": LIMITS["idle"]} if arguments.check_bad else LIMITS
+    names = [FULL_LOAD, *limits] + ([] if arguments.check_bad else [*COMPARED.values(), "workload_whole"])
+    names = list(dict.fromkeys(names))
 
     try:
         if not os.path.exists(odb):
@@ -273,26 +348,26 @@ def main():
                 lines.append("note: the database is not routed, so parasitics are estimated from placement")
             binary, build_seconds = build_bench(netlist, work)
             lines.append(f"bench built in {build_seconds:.0f} s" if build_seconds else "bench reused")
-            with concurrent.futures.ThreadPoolExecutor(len(RUNS)) as pool:
-                list(pool.map(lambda name: simulate(binary, work, name, period_ns), RUNS))
-        runs = {name: read_run(work, name, period_ns) for name in RUNS}
+            with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+                list(pool.map(lambda name: simulate(binary, work, name, period_ns), names))
+        runs = {name: read_run(work, name, period_ns) for name in names}
         if not os.path.exists(spef):
             raise MeasureError(f"{spef} does not exist")
         if not arguments.check_bad:
             for name, run in runs.items():
                 cut_dump(os.path.join(work, name + ".vcd"), round(run["window_end_ns"] * 1000))
 
-        # power of each run, or of the workload and its dump in place of the idle run's
-        dumps = {name: os.path.join(work, name + ".vcd") for name in ["workload", *limits]}
+        # power of each window, or of the full load and its dump in place of the idle run's
+        dumps = {name: os.path.join(work, name + ".vcd") for name in names}
         if arguments.check_bad:
-            dumps["idle"] = dumps["workload"]
-        with concurrent.futures.ThreadPoolExecutor(len(dumps)) as pool:
+            dumps["idle"] = dumps[FULL_LOAD]
+        with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
             futures = {name: pool.submit(measure_power, odb, spef, dump, libraries,
                                          os.path.join(work, f"power_{name}{'_bad' if arguments.check_bad else ''}.log"))
                        for name, dump in dumps.items()}
             powers = {name: future.result() for name, future in futures.items()}
-        if powers["workload"][0] <= powers["workload"][1]:
-            raise MeasureError("the workload shows no standard-cell power")
+        if powers[FULL_LOAD]["cells"] <= 0:
+            raise MeasureError("the full load shows no standard-cell power")
     except (MeasureError, OSError, ValueError, KeyError) as error:
         lines.append(f"power ratio: FAIL, not measured: {error}")
         print("\n".join(lines))
@@ -301,24 +376,35 @@ def main():
         # 2 sets a measurement that could not be made apart from a share over its limit
         return 2
 
-    for name, (total_mw, macro_mw) in powers.items():
-        run = runs[name]
-        lines.append(f"{name}: total {total_mw:.3f} mW, macros {macro_mw:.3f} mW, standard cells "
-                     f"{total_mw - macro_mw:.3f} mW, window {run['window_start_ns']:.3f} to "
-                     f"{run['window_end_ns']:.3f} ns ({run['window_cycles']:.0f} cycles), "
-                     f"simulated in {run['seconds']:.0f} s, dump {os.path.basename(dumps[name])}")
-    full_mw = powers["workload"][0] - powers["workload"][1]
+    lines.append("corner: typical, TT Liberty of every cell flavour and the macros' own Liberty, "
+                 "parasitics extracted from the layout, no glitch power")
+    lines.append("window: full load and half rate are judged on the first frame's steady window, from its first "
+                 "output word to its last input word, where the pipeline is full and the input runs at the test's "
+                 "rate. The fill before it and the 2565 flush advances after it do not follow the input rate, so "
+                 "they count only in the whole-run figures, which are printed for comparison.")
+    for name in names:
+        lines.append(describe(name, powers[name], runs[name], dumps[name]))
+
+    full_mw = powers[FULL_LOAD]["cells"]
     failed = False
     for name, limit in limits.items():
-        share = (powers[name][0] - powers[name][1]) / full_mw
+        share = powers[name]["cells"] / full_mw
         failed = failed or share > limit
+        label = name.removesuffix("_steady")
         if not arguments.check_bad:
-            lines.append(f"FIGURE {name}_power_share {share:.4f}")
-        lines.append(f"{name} standard-cell power is {share:.1%} of full load, limit {limit:.0%}: "
+            lines.append(f"FIGURE {label}_power_share {share:.4f}")
+        lines.append(f"{label} standard-cell power is {share:.1%} of full load, limit {limit:.0%}: "
                      f"{'FAIL' if share > limit else 'pass'}")
+    for label, name in ({} if arguments.check_bad else COMPARED).items():
+        share = powers[name]["cells"] / powers["workload_whole"]["cells"]
+        lines.append(f"FIGURE {label}_power_share_whole_run {share:.4f}")
+        lines.append(f"{label} standard-cell power is {share:.1%} of the whole workload run ({name} against "
+                     f"workload_whole, fill and flush included), for comparison only and not judged")
     print("\n".join(lines))
     with open(report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
+    if arguments.out and not arguments.check_bad:
+        keep_activity(os.path.abspath(arguments.out), work, runs, powers, period_ns, lines)
     return 1 if failed else 0
 
 
