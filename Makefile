@@ -28,7 +28,7 @@ CTS_HASH := $(call stage_hash,$(PLACE_HASH),flow/pre_cts.tcl flow/post_cts.tcl f
 ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/pre_grt.tcl)
 FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),flow/final_corners.tcl)
 ECO_HASH := $(call stage_hash,$(FINAL_HASH),flow/eco.tcl)
-VIEWS_HASH := $(call stage_hash,$(ECO_HASH),flow/views.tcl)
+VIEWS_HASH := $(call stage_hash,$(ECO_HASH),flow/views.tcl scripts/power_ratio.py scripts/power_ratio_tb.sv)
 ECO := $(BUILD)/results/asap7/chert_cac/eco
 
 .PHONY: synth floorplan place cts route final eco views readback readback-bad signoff checks checks-bad \
@@ -96,7 +96,9 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/final.$(FINAL_HASH)
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	touch $@
 
-# hand-off views, each timing view and its parasitics written in a session with its corner alone
+# Hand-off views, each timing view and its parasitics written in a session with its corner alone,
+# and the activity of the three power figures. The power limits are judged by the checks target, so
+# here only a run that measured nothing (exit 2) stops the stage.
 VIEWS := build/views
 
 $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/eco.$(ECO_HASH)
@@ -106,6 +108,9 @@ $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/eco.$(ECO_HASH)
 		VIEWS_DIR=$(VIEWS)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast \
 		VIEWS_DIR=$(VIEWS)
+	mkdir -p $(VIEWS)/activity
+	python3 scripts/power_ratio.py --odb $(ECO)/6_final.odb --out $(VIEWS)/activity \
+		> $(VIEWS)/activity/power_ratio.txt; test $$? -ne 2
 	touch $@
 
 # the views read back as the chip top reads them, two instances at SS and at FF, against the

@@ -94,7 +94,7 @@ with NumPy.
 | `make place` | synthesis, floorplan and global placement with scan stitched |
 | `make cts`, `make route`, `make final` | the later stages, to the routed base design and its GDS |
 | `make eco` | the clock and timing ECO on the routed database, with its own final report and GDS |
-| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF at maximum and minimum RC and SDC of the ECO variant, in `build/views/` |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF at maximum and minimum RC and SDC of the ECO variant, and the activity (VCD of each measured window) behind the three power figures, in `build/views/` |
 | `make readback` | the views read back as a top with two instances, at SS and FF, beside the block's own port timing |
 | `make readback-bad` | the read-back given a slow model with one arc removed, which it must refuse |
 | `make checks` | the project's own checks on the final layout |
