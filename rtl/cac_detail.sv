@@ -56,7 +56,9 @@ module cac_detail (
   logic               shared_clock_4;
   logic signed [10:0] detail_1;
   logic signed [10:0] detail_2;
-  logic signed [12:0] triple_2;
+  logic signed [12:0] triple_next;
+  logic [11:1]        triple_2;
+  logic signed [12:0] triple;
   logic [29:0]        centre_1;
   logic [29:0]        centre_2;
   logic [29:0]        centre_3;
@@ -167,15 +169,15 @@ module cac_detail (
     logic [10:0] across_1;
     logic [10:0] down_1;
     logic [9:0]  sample_1;
-    logic [49:0] lower_1;
-    logic [49:0] upper_1;
+    logic [39:0] lower_1;
+    logic [39:0] upper_1;
     logic [11:0] mismatch;
     logic [3:0]  index;
     logic        saturated;
     logic [15:0] select_2;
     logic [9:0]  sample_2;
-    logic [29:0] lower_2;
-    logic [29:0] upper_2;
+    logic [19:0] lower_2;
+    logic [19:0] upper_2;
     logic [7:0]  weight;
     logic signed [12:0] digit [4];
     logic signed [14:0] product_low;
@@ -183,8 +185,8 @@ module cac_detail (
     logic signed [14:0] product_low_3;
     logic signed [14:0] product_high_3;
     logic [9:0]  sample_3;
-    logic [19:0] lower_3;
-    logic [19:0] upper_3;
+    logic [9:0]  lower_3;
+    logic [9:0]  upper_3;
     logic [37:0] product_rows;
     logic signed [18:0] product_rounded;
     logic [11:0] detail_4;
@@ -198,6 +200,7 @@ module cac_detail (
     end
 
     // gradients against green and the first range level
+    // The centre sample joins the minimum and the maximum only in DT4, so that it is held once.
     cac_clock_gate u_gate_1 (
       .clk(clk),
       .enable(advance_1),
@@ -214,13 +217,11 @@ module cac_detail (
       lower_1[19:10] <= lesser(patch[2], patch[3]);
       lower_1[29:20] <= lesser(patch[5], patch[6]);
       lower_1[39:30] <= lesser(patch[7], patch[8]);
-      lower_1[49:40] <= patch[4];
 
       upper_1[9:0] <= greater(patch[0], patch[1]);
       upper_1[19:10] <= greater(patch[2], patch[3]);
       upper_1[29:20] <= greater(patch[5], patch[6]);
       upper_1[39:30] <= greater(patch[7], patch[8]);
-      upper_1[49:40] <= patch[4];
     end
 
     // mismatch and table index
@@ -244,17 +245,15 @@ module cac_detail (
       sample_2 <= sample_1;
       lower_2[9:0] <= lesser(lower_1[9:0], lower_1[19:10]);
       lower_2[19:10] <= lesser(lower_1[29:20], lower_1[39:30]);
-      lower_2[29:20] <= lower_1[49:40];
       upper_2[9:0] <= greater(upper_1[9:0], upper_1[19:10]);
       upper_2[19:10] <= greater(upper_1[29:20], upper_1[39:30]);
-      upper_2[29:20] <= upper_1[49:40];
     end
 
     // weight and the product, one half of the weight each
     assign weight = pick_weight(select_2, weight_table);
 
     for (genvar d = 0; d < 4; d++) begin : g_digit
-      assign digit[d] = digit_product(weight[2 * d +: 2], detail_2, triple_2);
+      assign digit[d] = digit_product(weight[2 * d +: 2], detail_2, triple);
     end
 
     assign product_low = 15'(digit[0]) + (15'(digit[1]) <<< 2);
@@ -271,10 +270,8 @@ module cac_detail (
       product_low_3 <= product_low;
       product_high_3 <= product_high;
       sample_3 <= sample_2;
-      lower_3[9:0] <= lesser(lower_2[9:0], lower_2[19:10]);
-      lower_3[19:10] <= lower_2[29:20];
-      upper_3[9:0] <= greater(upper_2[9:0], upper_2[19:10]);
-      upper_3[19:10] <= upper_2[29:20];
+      lower_3 <= lesser(lower_2[9:0], lower_2[19:10]);
+      upper_3 <= greater(upper_2[9:0], upper_2[19:10]);
     end
 
     // rounding
@@ -291,8 +288,8 @@ module cac_detail (
     always_ff @(posedge colour_clock_4) begin
       detail_4 <= 12'(product_rounded >>> 7);
       sample_4 <= sample_3;
-      lower_4 <= lesser(lower_3[9:0], lower_3[19:10]);
-      upper_4 <= greater(upper_3[9:0], upper_3[19:10]);
+      lower_4 <= lesser(lower_3, sample_3);
+      upper_4 <= greater(upper_3, sample_3);
     end
 
     assign colour_detail[channel] = detail_4;
@@ -324,6 +321,11 @@ module cac_detail (
     marks_1 <= {rs_inside, rs_sof, rs_eol, rs_eof};
   end
 
+  // Three times the detail for the radix-4 digits. Its low bit and its sign are those of the
+  // detail, so only bits 11:1 are held.
+  assign triple_next = 13'(detail_1) + (13'(detail_1) <<< 1);
+  assign triple = {detail_2[10], triple_2, detail_2[0]};
+
   cac_clock_gate u_shared_gate_2 (
     .clk(clk),
     .enable(advance_2),
@@ -333,10 +335,7 @@ module cac_detail (
 
   always_ff @(posedge shared_clock_2) begin
     detail_2 <= detail_1;
-
-    // three times the detail for the radix-4 digits
-    triple_2 <= 13'(detail_1) + (13'(detail_1) <<< 1);
-
+    triple_2 <= triple_next[11:1];
     centre_2 <= centre_1;
     marks_2 <= marks_1;
   end

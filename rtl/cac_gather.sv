@@ -166,7 +166,8 @@ module cac_gather #(
   logic [5*LANES-1:0] green_row_next;
   logic [4*SLOTS-1:0] red_column_next;
   logic [4*SLOTS-1:0] blue_column_next;
-  logic [5*5-1:0]     green_column_next;
+  logic [3:0]         green_left_next;
+  logic [3:0]         green_right_next;
   logic [LANES-1:0]   red_clamped;
   logic [LANES-1:0]   blue_clamped;
   logic [LANES-1:0]   green_clamped;
@@ -194,13 +195,12 @@ module cac_gather #(
         blue_column_next[b*SLOTS+s] = clamp_hit(blue_nx, b - 1, s - CENTRE, cols_left, cols_right);
       end
     end
-
-    for (int b = 0; b < 5; b++) begin
-      for (int s = 0; s < 5; s++) begin
-        green_column_next[b*5+s] = clamp_hit(3'sd0, b - 2, s - 2, cols_left, cols_right);
-      end
-    end
   end
+
+  // green column limits, bit 0 for a limit of 0, bit 1 for 1, bit 2 for at least 1, bit 3 for at
+  // least 2
+  assign green_left_next = {cols_left >= 3'd2, cols_left != 3'd0, cols_left == 3'd1, cols_left == 3'd0};
+  assign green_right_next = {cols_right >= 3'd2, cols_right != 3'd0, cols_right == 3'd1, cols_right == 3'd0};
 
   // win registers
   logic               win_row_clk;
@@ -210,7 +210,8 @@ module cac_gather #(
   logic [5*LANES-1:0] win_green_row;
   logic [4*SLOTS-1:0] win_red_column;
   logic [4*SLOTS-1:0] win_blue_column;
-  logic [5*5-1:0]     win_green_column;
+  logic [3:0]         win_green_left;
+  logic [3:0]         win_green_right;
   logic [15:0]        win_fraction;
   logic [3:0]         win_markers;
 
@@ -237,7 +238,8 @@ module cac_gather #(
   always_ff @(posedge win_column_clk) begin
     win_red_column <= red_column_next;
     win_blue_column <= blue_column_next;
-    win_green_column <= green_column_next;
+    win_green_left <= green_left_next;
+    win_green_right <= green_right_next;
     win_fraction <= fraction;
     win_markers <= {tag_eof, tag_eol, tag_sof, tag_inside};
   end
@@ -319,6 +321,8 @@ module cac_gather #(
   logic [29:0]        g1_centre;
   logic [4*SLOTS-1:0] g1_red_column;
   logic [4*SLOTS-1:0] g1_blue_column;
+  logic [3:0]         g1_green_left;
+  logic [3:0]         g1_green_right;
   logic [5*5-1:0]     g1_green_column;
   logic [15:0]        g1_fraction;
   logic [3:0]         g1_markers;
@@ -341,10 +345,22 @@ module cac_gather #(
     g1_centre <= centre_next;
     g1_red_column <= win_red_column;
     g1_blue_column <= win_blue_column;
-    g1_green_column <= win_green_column;
+    g1_green_left <= win_green_left;
+    g1_green_right <= win_green_right;
     g1_fraction <= win_fraction;
     g1_markers <= win_markers;
   end
+
+  // green column selects, tap b at [b*5 +: 5]
+  // Green taps have no offset, so their selects follow from the column limits alone. Both left
+  // taps move to the centre slot at a left limit of 0, both right taps at a right limit of 0, and
+  // the centre tap never moves. Held as 25 selects they would give equal and constant registers,
+  // so the limits are held instead.
+  assign g1_green_column[4:0] = {2'b00, g1_green_left[0], g1_green_left[1], g1_green_left[3]};
+  assign g1_green_column[9:5] = {2'b00, g1_green_left[0], g1_green_left[2], 1'b0};
+  assign g1_green_column[14:10] = 5'b00100;
+  assign g1_green_column[19:15] = {1'b0, g1_green_right[2], g1_green_right[0], 2'b00};
+  assign g1_green_column[24:20] = {g1_green_right[3], g1_green_right[1], g1_green_right[0], 2'b00};
 
   // g2 column select
   logic [16*10-1:0] red_window_next;

@@ -48,7 +48,7 @@ module cac_grid_interp #(
   logic [3:0]  fetch_row;
   logic        fetch_idle;
   logic [2:0]  tag_valid;
-  logic [3:0]  tag_word [3];
+  logic [2:0][3:0] tag_word;
   logic        capture;
   logic        port_clock;
   logic        write_data_clock;

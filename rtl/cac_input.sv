@@ -64,6 +64,9 @@ module cac_input #(
     PACKET_SKIP
   } mode_t;
 
+  // Synthesis keeps the encoding as written. Recoded one-hot, the state would also be held in part
+  // in binary for pi_ready, which reads mode_next, and those copies carry no register name.
+  (* fsm_encoding = "none" *)
   mode_t       mode;
   mode_t       mode_next;
 
