@@ -487,6 +487,15 @@ gives a core of 330.912 by 83.160 um and a die of 334.692 by 86.940 um
 (29,098 um²), with the macros placed as above. Later RTL changes need a
 reason from a report, a review finding or a failing test.
 
+One change followed, at commit f191252, from the rtl check of the first
+sign-off run. That check could not match 624 registers of the final netlist
+with the RTL, because synthesis merged equal registers and named the bits of
+an unpacked array after its first word. ``tag_word`` is packed, the detail
+unit holds the centre sample once per stage, the gather registers its green
+column limits instead of 25 selects, and the input unit's state keeps its
+encoding. Function and cycle timing are unchanged, and the synthesized netlist
+grew from 50,997 to 51,153 cells (runs/rtl_names.rst). The outline is kept.
+
 Sizes and budgets
 -----------------
 
