@@ -1,11 +1,18 @@
 Chert-CAC integration notes
 ===========================
 
-Chert-CAC is delivered as one hard macro, ``chert_cac``, which the ISP places
-once in each of its two pipes. The ports, stream rules and registers are given
-in the Chert-CAC interface document, and the floorplan and clocking in the
-Chert-CAC plan. This note gives what the chip top needs to place, connect and
-time the macro.
+Chert-CAC is delivered as one flat hard macro, ``chert_cac``, which the ISP
+places once in each of its two pipes. The macro is 334.692 um wide and
+86.940 um tall. It takes pixels from the demosaic stage on its north edge,
+hands them to color correction on its south edge and has its clock, reset
+and scan pins on its west edge. The ports, stream rules and registers are
+given in the Chert-CAC interface document, and the floorplan and clocking in
+the Chert-CAC plan. These notes give what the chip top needs to place,
+supply, connect and time the macro.
+
+Every measured figure below comes from the build of commit 81f96db (its
+final layout of the ECO variant and its sign-off run) or from the run record
+that is named beside it. The next full run will replace them.
 
 Views
 -----
@@ -20,12 +27,15 @@ File                        Content
 ``chert_cac.gds``           layout, with the fakeram macros as references
 ``chert_cac.lef``           abstract, class BLOCK, 334.692 by 86.940 um
 ``chert_cac_slow.lib``      timing model at SS, 0.63 V, 100 C
-``chert_cac_fast.lib``      timing model at FF
+``chert_cac_fast.lib``      timing model at FF, 0.77 V, 0 C
 ``chert_cac.v``             scan-inserted gate netlist, without fill and taps
 ``chert_cac_rcmax.spef``    parasitics for timing at SS (maximum RC)
 ``chert_cac_rcmin.spef``    parasitics for timing at FF (minimum RC)
 ``chert_cac_func.sdc``      constraints of the functional mode
 ``chert_cac_shift.sdc``     constraints of the scan shift mode
+``activity/``               activity (VCD) of each window behind the power
+                            figures, with a file naming its test and window,
+                            and the power report
 =========================== ================================================
 
 Each timing model and its parasitics are written in a session with only its
@@ -34,65 +44,291 @@ clock-to-output times. ASAP7 has a single set of extraction rules, so both
 parasitics files come from the same rules and are equal but for their date
 line. The models are written from the functional constraints without
 ``set_driving_cell``, so the top's own driver of ``clk`` is not counted
-twice. Paths through the line and grid macros rest on the fakeram Liberty
-views, which are typical only, so those arcs are estimates.
+twice.
 
 The models carry no on-chip variation derate, and each output arc serves
 both early and late paths. The top must time the macro with propagated
 clocks, since an ideal clock drops the model's internal clock tree delay from
 every arc. ``make readback`` times two instances from the views at SS and FF
 and sets their arcs beside the block's own timing of the same ports. The
-differences and their causes are given in the view read-back run record.
+differences and their causes are given in the run record
+``runs/views_readback.rst``.
 
 Placement
 ---------
 
-The die is 334.692 um wide and 86.940 um tall. The pixel and packet inputs
-and ``pi_ready`` sit in the middle of the north edge, the pixel outputs and
-``po_ready`` in the middle of the south edge, on M5. Clock, reset and scan
-pins sit on the west edge on M4. The macro may be mirrored about its vertical
-axis for the second pipe. It must then be placed so that its pins stay on the
-M4 and M5 track grid of the top.
+Pins
+~~~~
 
-Signals are routed inside the macro on M1 to M7. M8 and M9 carry only the
-supply mesh, so the top can route over the macro on M8 and M9 between the
-supply straps.
+Every signal pin is a stub of 0.024 by 0.096 um at the outline, on a routing
+track, with 0.768 um (16 tracks) between neighbouring pins. The positions
+below are pin centres in the unmirrored macro (R0), from the abstract.
+
+================================== ===== ===== ===============================
+Pins                               Edge  Layer Position (um)
+================================== ===== ===== ===============================
+``pi_data[0]`` to ``pi_data[29]``  north M5    x = 154.284 to 176.556
+``pi_eof`` to ``pi_valid``         north M5    x = 177.324 to 180.396, in the
+                                               order ``pi_eof``, ``pi_eol``,
+                                               ``pi_ready``, ``pi_sof``,
+                                               ``pi_valid``
+``po_data[0]`` to ``po_data[29]``  south M5    x = 154.284 to 176.556
+``po_eof`` to ``po_valid``         south M5    x = 177.324 to 180.396, in the
+                                               same order
+``scan_in[0]`` to ``scan_in[7]``   west  M4    y = 36.540 to 41.916
+``clk``                            west  M4    y = 42.684
+``rst_n``                          west  M4    y = 43.452
+``scan_en``                        west  M4    y = 44.220
+``scan_out[0]`` to ``scan_out[7]`` west  M4    y = 44.988 to 50.364
+``VDD``                            area  M9    15 straps, see Supply
+``VSS``                            area  M9    16 straps, see Supply
+================================== ===== ===== ===============================
+
+Each bit of ``po_*`` sits at the same x as its partner in ``pi_*``.
+
+Orientation
+~~~~~~~~~~~
+
+The north edge must face the demosaic stage and the south edge the colour
+correction stage in both pipes. The allowed orientations follow from that.
+
+=========== ============================================================
+Orientation Use
+=========== ============================================================
+R0          allowed. Clock, reset and scan are on the west edge.
+MY          allowed only where the chip's floorplan brings ``clk``,
+            ``rst_n`` and the scan ports from the east. The mirror about
+            the vertical axis moves all of them to the east edge.
+MX, R180    not allowed. Both swap the north and south edges, so the pixel
+            inputs would face color correction and the outputs the
+            demosaic stage.
+R90 family  not allowed (R90, R270, MXR90 and MYR90). The pins and supply
+            straps would leave their layers' routing direction (M4 and M8
+            horizontal, M5 and M9 vertical).
+=========== ============================================================
+
+In an MY instance the west pins keep their y positions on the east edge, and
+the pins of the north and south edges stay in the middle of their edges in
+reverse order, with ``pi_data[0]`` and ``po_data[0]`` at the east end of
+their groups. The top's pixel buses must be ordered to match in each pipe.
+The timing views and the constraints apply to both orientations unchanged.
+
+Track grid
+~~~~~~~~~~
+
+The pins lie on the platform's tracks, which the final layout carries as its
+DEF tracks. M4 is horizontal with tracks at y = 0.012 + 0.048 n um, and M5 is
+vertical with tracks at x = 0.012 + 0.048 n um, counted from the origin. A
+top built with the same platform tracks keeps every pin of an instance on
+its own tracks under these conditions on the instance's placement point
+(x, y), the lower-left corner of the placed outline as DEF gives it.
+
+=========== ================================ ==============================
+Orientation x (um)                           y (um)
+=========== ================================ ==============================
+R0          a multiple of 0.048              a multiple of 0.048
+MY          0.036 plus a multiple of 0.048   a multiple of 0.048
+=========== ================================ ==============================
+
+The mirrored condition differs because the width, 334.692 um, is not a
+whole number of M5 pitches (it leaves 0.036 um). If the top's own tracks
+have other offsets, both conditions move by the difference.
+
+Keep-outs and routing over the macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract obstructs every routing layer from M1 to M9, and the
+threshold-voltage implant layers, from x = 0 to 332.802 um over the full
+height. The top can therefore route no signal across the macro. The strip of
+1.890 um along the east edge (west edge when mirrored) is outside the
+obstruction, and holds no shape in the final layout. Inside the macro,
+signals are routed on M2 to M7, and the final layout has no signal wire on
+M8 or M9. M8 and M9 above the macro carry its own supply mesh.
+
+The block needs no halo or routing blockage outside its outline. Its own cells
+stay inside the core, 1.890 um inside the outline on every side. On the north,
+south and west edges the obstructions reach the outline, so the top's rows,
+rails and straps must keep their layers' spacing from it, which the top's own
+placement halo sets. The top's power grid needs no other spacing. It cannot
+cross the macro on any layer, and it meets the macro only at the M9 pin
+shapes.
 
 Supply
 ------
 
-``VDD`` and ``VSS`` are pins on the M9 straps, 1.6 um wide on a 21.6 um
-pitch. The top must feed every strap. The static drop inside the macro at the
-full-load workload was 1.91% of the supply, with the straps taken as ideal
-sources, against a limit of 2% (whole sign-off run after the timing ECO). The
-top's own drop from its bumps to the M9 straps comes on top of that figure.
+The supply grid of the macro is given by the table below. The M9 straps are
+the ``VDD`` and ``VSS`` pins.
+
+===== ==================== ========== ========== ===========================
+Layer Use                  Width (um) Pitch (um) Note
+===== ==================== ========== ========== ===========================
+M1    followpins           0.018      0.54       on every cell row
+M2    followpins           0.018      0.54       on every cell row
+M5    straps               0.12       5.4        cross the fakeram M4 rails
+M6    straps               0.288      5.4
+M7    straps               0.544      10.8
+M8    straps               1.6        21.6       horizontal, paired as
+                                                 on M9
+M9    straps, block pins   1.6        21.6       vertical, a ``VDD`` and a
+                                                 ``VSS`` strap each pitch
+===== ==================== ========== ========== ===========================
+
+``VSS`` has 16 straps from x = 5.09 to 330.69 um and ``VDD`` has 15 from x =
+8.29 to 312.29 um, each ``VDD`` strap 3.2 um east of its ``VSS`` neighbour.
+All run from y = 1.881 to 85.059 um. The top must feed every strap. The pin
+shapes stop 1.881 um inside the north and south edges, and the abstract
+obstructs M9 between them and the outline, so a top M9 strap that ends at the
+outline does not reach them. The top connects on the pin shapes themselves
+(for example with V9 from the Pad layer). In an MY instance the straps are
+mirrored with the rest of the macro.
+
+The static drop inside the macro, with the M9 pins taken as ideal sources,
+was 1.90% on ``VDD`` (13.3 mV) and 1.91% on ``VSS`` (13.4 mV) in the sign-off
+run of the build of commit 81f96db, against the block's limit of 2% on each
+rail. That run drew 70.03 mW on the workload at the typical corner, of which
+32.37 mW were the macros with their estimated power added (see Estimates).
+The top's own drop from its bumps to the M9 straps comes on top of the
+block's figure. The chip's supply budget must therefore reserve the block's
+share, and the top's grid must be sized so that the sum stays within the
+chip's limit. That share is not set in these notes.
 
 Clock and reset
 ---------------
 
-``clk`` enters on the west edge. The mean clock arrival at the registers was
-454 ps at SS and 288 ps at FF in the whole sign-off run after the timing ECO. The port budgets (320 ps
-on the pixel and packet inputs, 400 ps on ``po_ready``, 355 ps on the pixel
-outputs and 400 ps on ``pi_ready``) count from that mean arrival, and every
-register on a port path lies within 5% of the period of it.
+``clk`` enters on the west edge (east edge in an MY instance). The mean clock
+arrival at the registers was 454 ps at SS and 288 ps at FF in the sign-off run
+of the build of commit 81f96db. The port budgets below count from that mean
+arrival, and every register on a port path lies within 5% of the period of it.
+
+==================================== ============ ===========================
+Ports                                Direction    Budget outside the macro
+==================================== ============ ===========================
+``pi_valid``, ``pi_data``, markers   input        320 ps
+``pi_ready``                         output       400 ps
+``po_ready``                         input        400 ps
+``po_valid``, ``po_data``, markers   output       355 ps
+==================================== ============ ===========================
 
 The chip's clock tree balances the macro's ``clk`` pin to the macro's
 insertion delay, the mean latest arrival of the rising clock edge over all of
 its clock sinks. It is 485.0 ps at SS and 306.5 ps at FF in both modes, on
-the final layout of the build of commit 81f96db, and is measured again after
-the next full run. It carries the late derate of 5%, so it lies above the
-mean arrival that the port budgets count from. The spread over the sinks is
-given in the Chert-CAC plan, section Clocking, reset and test.
+the final layout of the build of commit 81f96db. It carries the late derate
+of 5%, so it lies above the mean arrival that the port budgets count from.
+The spread over the sinks is given in the Chert-CAC plan, section Clocking,
+reset and test.
 
-``rst_n`` is asynchronous at the pin and is synchronized inside the macro. It
-must be held low for at least 8 clock cycles.
+``rst_n`` is asynchronous at the pin and is synchronized inside the macro,
+so the top needs no synchronizer of its own. The functional constraints
+bound the path from the pin to the first synchronizer stage by 889 ps and
+give it no hold check. ``rst_n`` may be asserted at any time, and the clock
+must run while it is low. It must be held low for at least 8 cycles of
+``clk`` (Chert-CAC interface, section Reset). The Chert-CAC plan, section
+Clocking, reset and test, counts 5 of them as needed inside the macro and
+leaves 3 for the asynchronous assertion and margin. A reset acts at the ports
+as follows.
+
+============================================================ ========================
+Event                                                        Cycles of ``clk``
+============================================================ ========================
+``rst_n`` falls to ``pi_ready`` and ``po_valid`` low         at most 4 rising edges
+``rst_n`` falls to ``po_sof``, ``po_eol`` and ``po_eof`` low at most 4 rising edges,
+                                                             low until the first
+                                                             output pixel
+``rst_n`` rises to ``pi_ready`` high                         at least 4 and at most 8
+                                                             rising edges
+============================================================ ========================
+
+Words accepted after ``rst_n`` falls and before ``pi_ready`` falls are
+discarded. A stalled output pixel is lost without a transfer, and a frame
+cut by a reset ends without ``po_eof``. After reset the input discards words
+until a packet header or the first pixel of a frame, and the configuration
+is at its reset values with no grid in use.
 
 Scan
 ----
 
-There are eight chains, between ``scan_in[7:0]`` and ``scan_out[7:0]``, of
-1,238 or 1,239 flops each. Shift runs at 10 ns with ``scan_en`` high, which
-also opens every clock gate. ``scan_en`` must be low in functional operation.
-The chains run through SDFH cells, whose scan input is taken from the
-previous flop's inverted output, so some chains invert: ``scripts/scan_shift.py``
-prints the length and the inversion of each chain from the netlist.
+There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the
+west edge, 9,908 flops in all. Every flop is an SDFH cell, whose scan input
+is fed from the previous flop's inverted output (QN), so a chain with an odd
+number of flops inverts. The lengths and inversions below are those of the
+final netlist of the build of commit 81f96db, as ``scripts/scan_shift.py``
+prints them in ``make checks``. That check also shifts every chain in
+simulation.
+
+===== ===== =============
+Chain Flops Inverting
+===== ===== =============
+0     1,238 no
+1     1,239 yes
+2     1,238 no
+3     1,239 yes
+4     1,238 no
+5     1,239 yes
+6     1,238 no
+7     1,239 yes
+===== ===== =============
+
+Shift runs at 100 MHz (10 ns) with ``scan_en`` high, which also opens every
+clock gate. The shift constraints give every input, ``scan_in`` among them, an
+input delay of at most 4,000 ps and at least 0 after the mean clock arrival,
+and every output an output delay of 4,000 ps for setup and 0 for hold, which
+is the tester's timing. In functional operation the top must hold ``scan_en``
+low.
+
+Both sign-off modes hold ``scan_en`` constant by case analysis (high in shift,
+low in functional), so neither of them times a change of ``scan_en``, and
+neither carries a multicycle on it. Only the flow's own constraints time it,
+with an input delay of 320 ps after the mean clock arrival and a multicycle of
+11 periods of 889 ps for setup, with its hold check at the launch edge. The
+tree behind ``scan_en`` was built and repaired to that rule. The top must
+therefore change ``scan_en`` within 320 ps after the mean arrival of a rising
+clock edge, and then let at least one full shift period of 10 ns pass before
+the first shift edge. One shift period covers the 11 periods of 889 ps. The
+same rule applies when ``scan_en`` falls before the first edge of functional
+operation. The settling time of the ``scan_en`` tree in the final layout was
+not measured, and sign-off does not check it.
+
+Power
+-----
+
+The standard-cell power at full load, idle and half rate, and the shares that
+the Chert-CAC verification document (section Power at idle and half rate)
+judges against their limits, are given below. They are from the run record
+``runs/half_rate_power.rst``, at the typical corner on the final netlist of
+the build of commit 81f96db. Full load and half rate are taken in the steady
+window of the run's first frame, and idle in the idle cycles after reset.
+The macros are left out of the shares. ``make views`` rebuilds the activity
+of every window into ``build/views/activity/``, with the power report beside
+it, and the next full run's figures will replace these.
+
+============== ================= ================= ===============
+Figure         Power (mW)        Share of full     Limit
+                                 load
+============== ================= ================= ===============
+full load      50.90             100%
+idle           2.43              4.8%              at most 15%
+half rate      27.42             53.9%             at most 60%
+============== ================= ================= ===============
+
+Over the whole loaded runs, which include each frame's fill and flush, the
+shares were 5.6% at idle and 60.7% at half rate. The power-ratio check output
+of the build of commit 81f96db still judged those whole runs, and it failed
+the half-rate limit on that figure because it was made before the judged
+window was changed. The check on the next full run gives the figure of record.
+
+Estimates
+---------
+
+Two groups of figures rest on estimates, not on characterized views.
+
+Timing through the line and grid macros rests on the fakeram Liberty views,
+which are typical only. Sign-off therefore derates their cell delays by 10%
+(0.90 early and 1.10 late), twice the 5% applied to every other cell and net.
+The timing models handed to the top carry no derate at all, as described
+under Views, so arcs through the macros are estimates in them too.
+
+Macro power is taken from the Chert-CAC plan, section Floorplan, which
+estimates 2.0 mW for each line macro and 0.3 mW for the grid macro.
+Sign-off adds these to the macros' Liberty power. The sign-off power, and
+with it the static drop under Supply, are therefore estimates. The shares
+under Power are of standard cells only and do not depend on them.
