@@ -27,3 +27,24 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+
+# clock gates on input port paths
+# A clock gate whose enable comes from an input port sits at the top of its branch, about 150 ps
+# before the mean arrival that the input budgets count from, so its enable has the least time of
+# any port path. The ECO of the first closure run left output_unit.port_gate 8.0 ps short at SS,
+# with 69.6 ps of the RVT gate's enable setup in the path. These gates are SLVT, whose enable setup
+# is about 20 ps shorter. The flow's repair may not size clock gates, so it is done here.
+set inputs {}
+foreach port [get_ports *] {
+  if {[get_full_name $port] ni {clk rst_n scan_en} && [get_property $port direction] eq "input"} {
+    lappend inputs $port
+  }
+}
+set fast [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set inst [[[$path_end vertex] pin] instance]
+  if {![string match ICG* [get_property $inst ref_name]]} continue
+  set gate [[ord::get_db_block] findInst [string map {"\[" "\\\[" "\]" "\\\]"} [get_full_name $inst]]]
+  $gate swapMaster $fast
+  puts "pre_cts: [$gate getName] to ICGx1_ASAP7_75t_SL, its enable timed from an input port"
+}
