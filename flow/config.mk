@@ -27,8 +27,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 export ADDER_MAP_FILE =
 
 # floorplan, run by flow/floorplan.py
+# The outline is that of the RTL freeze (the plan, RTL freeze), which 53% gave at an aspect of 0.25.
 export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.25
+export CORE_WIDTH = 330.912
+export CORE_HEIGHT = 83.160
 export CORE_MARGIN = 2
 export MACRO_CENTRE_GAP = 30
 export MACRO_CHANNEL = 8

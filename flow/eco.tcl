@@ -142,7 +142,17 @@ proc route_changes {before label {nets {}}} {
   detailed_route_eco $label
 }
 
+# The written constraints hold the port budgets' reference to the mean arrival as it was after the
+# tree. Each round reads the flow's constraints again, so that the budgets follow the tree as it
+# stands, as sign-off's do: the first closure run's ECO took six scan_in hold paths as met that
+# sign-off found up to 7.8 ps short at FF.
+proc constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 read_parasitics $::env(ECO_SPEF)
+constraints
 slacks "routed"
 
 # clock round
@@ -172,6 +182,7 @@ dict for {reg side} [::clock_balance::port_registers] {
 legalize $before
 route_changes $before clock $moved_nets
 extract eco_clock
+constraints
 slacks "after the clock round"
 
 # timing round
@@ -179,7 +190,7 @@ set before [snapshot]
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 8 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 legalize $before
 route_changes $before timing
 

@@ -1,4 +1,3 @@
-import math
 import os
 import re
 
@@ -44,12 +43,10 @@ print(f"floorplan: {len(cells)} cells of {cell_area / units**2:.0f} um2, "
       f"{len(macros)} macros of {macro_area / units**2:.0f} um2")
 
 # core and die
-# the core is rounded up to whole rows and sites, so utilization stays just under the target
-utilization = float(os.environ["CORE_UTILIZATION"]) / 100
-aspect = float(os.environ["CORE_ASPECT_RATIO"])
-core_area = (cell_area + macro_area) / utilization
-core_height = math.ceil(math.sqrt(core_area * aspect) / row_height) * row_height
-core_width = math.ceil(core_area / core_height / site_width) * site_width
+# The core keeps the outline of the RTL freeze, which the 53% starting utilization gave to the
+# frozen netlist, so a later netlist moves the utilization and not the die.
+core_width = round(float(os.environ["CORE_WIDTH"]) * units / site_width) * site_width
+core_height = round(float(os.environ["CORE_HEIGHT"]) * units / row_height) * row_height
 margin = round(float(os.environ["CORE_MARGIN"]) * units / row_height) * row_height
 die_width = core_width + 2 * margin
 die_height = core_height + 2 * margin
