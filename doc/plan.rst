@@ -328,7 +328,7 @@ There is one clock, ``clk``. It enters at the west edge. Clock gates
 the register groups that they drive, one group for each stage and region, so
 that each gated subtree is local and each enable comes from registers in the
 same region. The tree builder hangs the gates on one upper tree and builds a
-branch below each, with BUFx4 to BUFx12 buffers and a BUFx24 root, and its
+branch below each, with BUFx4 to BUFx12 buffers and BUFx12 roots, and its
 wire estimate uses M5's resistance, because the tree's wires run on M4 to
 M7. With the stock estimate of the lowest layers the tree came out 600 ps
 deep.

@@ -7,11 +7,14 @@
 set_wire_rc -clock -layer M5
 
 # The stock run used BUFx24 for every level, which loads each driver with the largest input pin.
-# The tree gets x4 to x12 buffers for its levels and BUFx24 only at the root. Clock nets keep the
-# LEF's width and spacing from the tree to the final layout (the plan, clocking).
+# The tree gets x4 to x12 buffers. The root buffer also serves as the root of each of the 142 gated
+# branches, and BUFx24 roots placed side by side at the end of a row beside a line macro gave the
+# worst static drop of the first closure run (2.55% on VDD, runs/closure_run1.rst), so the roots
+# are BUFx12 as well. Clock nets keep the LEF's width and spacing from the tree to the final layout
+# (the plan, clocking).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L -apply_ndr none]
+  -root_buf BUFx12_ASAP7_75t_L -apply_ndr none]
 
 # macro clock gates
 # An ICGx1 drove each macro's clock pin with 390 ps of slew at SS once routed,
