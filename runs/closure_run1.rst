@@ -43,8 +43,10 @@ again at the start of each round, and repairs hold with a 10 ps margin.
 The drop of 2.55% on VDD sits at the west end of a row beside line macro 3,
 where the BUFx24 roots of two gated branches, a leaf buffer of the main tree
 and a clock gate were placed within 2 um of each other. The earlier layouts of the
-frozen die, with the same grid, read 1.91%. The next run restores the
-outline of those layouts, and its drop is judged by its own sign-off run.
+frozen die, with the same grid, read 1.91%, also at BUFx24 clock buffers at
+the end of a row beside a macro. The tree builder uses its root buffer for
+the root of every gated branch, so the roots are now BUFx12, the largest of
+the tree's other buffers, and the next run also restores the frozen outline.
 
 The flow's final report also showed the clock gate of the pixel output
 registers (``output_unit.port_gate``) as the worst setup path at SS, with
