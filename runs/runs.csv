@@ -15,3 +15,6 @@ third_route 806968a,global route,1.0,0.0,9.8,0,,8872,60395
 third_route 806968a,final report (extracted),14.0,0.0,-8.1,0,0,,
 first_signoff 806968a,sign-off (base),14.2,0.0,-8.1,0,0,8725,55361
 timing_eco 806968a,sign-off (ECO variant),14.8,0.0,3.4,0,0,8742,55533
+tree_stage trial,global route,-3.2,-4.3,,0,,,
+tree_stage trial,detailed route,,,,0,0,,
+closure_run1 0e57dec,sign-off (ECO variant),9.6,0.0,-7.8,0,0,8833,56290
