@@ -142,6 +142,32 @@ proc route_changes {before label {nets {}}} {
   detailed_route_eco $label
 }
 
+# The timing round changes a few hundred cells among dense logic. Routed incrementally with the
+# nets of their neighbours, in the second closure run, it left 1,696 violations that 64 passes of
+# the router did not clear (runs/closure_run2.rst). After it, every net is routed again from its
+# global-route guides, as the base flow routes them.
+proc route_all {before label} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} { incr changed }
+  }
+  global_route -end_incremental
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr nets
+    }
+  }
+  puts "eco: $label, $changed instances new, moved or resized, all $nets nets routed again"
+  detailed_route_eco $label
+}
+
 # The written constraints hold the port budgets' reference to the mean arrival as it was after the
 # tree. Each round reads the flow's constraints again, so that the budgets follow the tree as it
 # stands, as sign-off's do: the first closure run's ECO took six scan_in hold paths as met that
@@ -192,7 +218,7 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 legalize $before
-route_changes $before timing
+route_all $before timing
 
 filler_placement $::env(FILL_CELLS)
 global_connect
