@@ -34,3 +34,16 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, taken only by the two-flop synchronizer cac_sync"
+
+# hand-off views, written by make views
+[[rebuilt]]
+committed = "views/chert_cac.lef"
+built = "build/views/chert_cac.lef"
+
+[[rebuilt]]
+committed = "views/chert_cac_slow.lib"
+built = "build/views/chert_cac_slow.lib"
+
+[[rebuilt]]
+committed = "views/chert_cac_fast.lib"
+built = "build/views/chert_cac_fast.lib"
