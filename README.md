@@ -10,75 +10,86 @@ clock of 889 ps (1.125 GHz) at SS.
 
 ![routed layout](runs/layout_final.png)
 
-The routed macro after the ECO, 334.7 by 86.9 um, coloured by unit: window blue, gather
-orange, line-store staging green, resampler red, detail purple, grid
-interpolator brown, input pink, configuration cyan, output olive, other cells
-grey, macros dark grey. The picture is drawn by `scripts/layout_picture.py`
-from the final DEF.
+The final layout of release 1.0, 334.7 by 86.9 um, coloured by unit: window
+blue, gather orange, line-store staging green, resampler red, detail purple,
+grid interpolator brown, input pink, configuration cyan, output olive, other
+cells grey, macros dark grey. The picture is drawn by
+`scripts/layout_picture.py` from the final DEF of the release run.
 
-The block is **not signed off**. The RTL is frozen (see below). The design is
-routed to GDS with no router violation, and after a scripted clock and timing
-ECO the whole sign-off run passes setup and hold at every corner in both
-modes, the clock checks, routing, DRC, LVS, gate-level simulation, power and
-IR drop (`runs/timing_eco.rst`). It ends SIGNOFF OPEN: the open items are
-listed below and in `signoff/pending`.
+This is **release 1.0**, commit 4888200. One `make signoff` from a clean
+checkout of that commit, with an empty build folder and ten threads, ran
+every stage to GDS, the ECO, the views, the whole sign-off run, the
+project's checks with their bad inputs, the read-back of the views and the
+bench's extra runs in 1 h 47 min, and the whole sign-off run ended
+**SIGNOFF PASS** (28 checks passed, none open). `signoff run --release` on
+the same build was run after it (`runs/release_1.0.rst`). The figures below
+are those of that run. Figures that rest on the fakeram Liberty views, which
+are typical only (timing through the macros, macro power, the drop that
+includes it), are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit 806968a. The outline that the 53% starting
-utilization gives is a core of 330.912 by 83.160 um in a die of 334.692 by
-86.940 um, 29,098 um² (Chert-CAC plan, RTL freeze). Later RTL changes need a
-reason from a report, a review finding or a failing test.
+The RTL was frozen at commit 806968a. The outline that the 53% starting
+utilization gave is a core of 330.912 by 83.160 um in a die of 334.692 by
+86.940 um, 29,098 um² (Chert-CAC plan, RTL freeze), and the floorplan keeps
+it. One RTL change followed, at commit f191252, from the rtl check of the
+first sign-off run (`runs/rtl_names.rst`).
 
 ## Targets
 
-The layout figures come from the build of commit ff02bca (RTL of 806968a),
-made stage by stage with `make route`, `make final`, `make eco`, `make views`
-and `make checks`, and the whole sign-off run on it.
+Measured in the release run of commit 4888200 (`runs/release_1.0.rst`),
+unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock, setup at SS | 889 ps | +14.8 ps worst slack, TNS 0 | whole sign-off run on the ECO variant, `runs/timing_eco.rst` |
-| hold at FF | >= 0 | +3.4 ps | same run |
-| registers on port paths | within 44.45 ps of the mean clock arrival | 28.0 ps at worst | same run |
-| clock-pin slew at TT | <= 60 ps | 51.7 ps | same run |
-| cells | about 50,000 planned (`RANGE` = 3) | 50,987 after synthesis, 7,054 um² | `make synth` at 806968a |
+| clock, setup at SS | 889 ps | +6.7 ps worst slack (estimate through the macros) | whole sign-off run |
+| hold at SS, TT and FF | >= 0 | +23.8, +14.7 and +3.3 ps | same run |
+| registers on port paths | within 44.45 ps of the mean clock arrival | 39.7 ps at worst | same run |
+| clock-pin slew at TT | <= 60 ps | 42.9 ps | same run |
+| Liberty slew, capacitance | no pin over | none over | same run |
+| die area (outline of the RTL freeze) | <= 29,100 um² | 29,098 um², 334.692 x 86.940 um | same run |
+| cells | about 50,000 planned | 51,143 after synthesis, 56,205 placed | same run |
 | throughput | >= 0.999 pixel a cycle | 1.0 | bench `test=workload` |
 | pixel latency | <= 2584 cycles | 2580 | bench `test=workload` |
-| starting utilization | 53% | 53.0%, core 330.9 x 83.2 um | `flow/floorplan.py` at 806968a |
-| SLVT share | <= 32% of cells | 7.1% (3,961 of 55,533) | `scripts/slvt_share.py` on the final netlist (`make checks`) |
-| flops behind clock gates | >= 90% | 99.5% (9,861 of 9,908 flops) | `scripts/clock_gate_share.py`, same netlist |
-| scan chains shifting | 8 of 8 | 8 of 8, 1,238 or 1,239 flops each | `scripts/scan_shift.py`, same netlist |
+| starting utilization | 53% | 53.2% of the frozen core (tolerance 1 point) | `scripts/check_floorplan.py` |
+| SLVT share | <= 32% of cells | 7.7% (4,343 of 56,205) | `scripts/slvt_share.py` on the final netlist |
+| flops behind clock gates | >= 90% | 99.6% (9,861 of 9,900 flops) | `scripts/clock_gate_share.py`, same netlist |
+| scan chains shifting | 8 of 8 | 8 of 8, 1,237 or 1,238 flops each | `scripts/scan_shift.py`, same netlist |
 | no unknown control output after reset | 0 | 0 | `scripts/reset_xcheck.py` |
-| coverage, lines and branches | >= 90% | 99.3%, 96.9% | `signoff run --only coverage`, in CI |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants`, in CI |
-| static IR drop | <= 2% per rail | 1.91% | same sign-off run |
-| full-load power | | 70.0 mW, 32.4 mW of it macros | same sign-off run |
-| idle power | <= 15% of full load | 4.8% (2.43 of 50.90 mW) | `scripts/power_ratio.py` on the final netlist with extracted parasitics, typical corner, full load from the steady window of the workload's first frame |
-| half-rate power | <= 60% of full load | 53.9% (27.42 of 50.90 mW) in the steady window; 60.7% over the whole runs with fill and flush, not judged | same script (run record Half-rate power share) |
+| coverage, lines and branches | >= 90% | 99.3%, 96.9% | whole sign-off run, and CI |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | whole sign-off run, and CI |
+| static IR drop | <= 2% per rail | 1.57% (estimate) | whole sign-off run |
+| full-load power | | 67.4 mW, 32.4 mW of it macros (estimate) | whole sign-off run, whole workload run with the macro adders |
+| idle power | <= 15% of full load | 3.8% (1.81 of 47.44 mW) | `scripts/power_ratio.py`, standard cells, typical corner, steady window |
+| half-rate power | <= 60% of full load | 53.3% (25.28 of 47.44 mW); 60.1% over the whole runs with fill and flush, not judged | same script (`runs/half_rate_power.rst`) |
+| clock insertion delay | | mean 486.9 ps at SS and 302.1 ps at FF over 10,052 sinks (flops, gates, macro pins), skew over all 344.6 and 210.3 ps, over flops 180.8 and 114.1 ps | `scripts/clock_tree.py` |
+
+The sign-off power covers the whole workload run, with 2.0 mW added to each
+line macro and 0.3 mW to the grid macro. The power-ratio script measures the
+steady window of the first frame at the typical corner from Liberty power
+alone, so its full-load figure differs. The activity behind the three power
+figures is built by `make views` in `build/views/activity/`.
 
 The verification figures and the surviving mutants are described in
 `doc/verification.rst`.
 
-The sign-off power figure covers the whole workload run, with 2.0 mW added
-to each line macro and 0.3 mW to the grid macro, while the power-ratio
-script measures the steady window of the first frame alone at the typical
-corner, from Liberty power only. The two full-load figures therefore differ.
+## Open items and limits
 
-## Open items
+Nothing stands in `signoff/pending`. These points remain:
 
-`signoff/pending` lists every check of the whole sign-off run that fails,
-with its figure and cause. In short:
-
-* The rtl check does not prove the final netlist against the RTL: it cannot
-  match 624 registers, and it finds one that differs, where the netlist
-  names the bits of an unpacked register array as one vector. The equiv check
-  and every gate-level simulation pass.
-* Liberty's slew limit of 320 ps is exceeded on 20 pins at SS (up to 337 ps)
-  and 6 at FF, on nets of window slot registers.
-* The sign-off figures are those of the ECO variant (`make eco`), whose own
-  final report and GDS the views and sign-off read. The base variant misses
-  hold by 8.1 ps (`runs/first_signoff.rst`).
+* Timing and power through the ten fakeram macros rest on their
+  typical-only Liberty views, and are estimates.
+* The timing models in `views/` carry no on-chip variation derate and use
+  one table for early and late paths, so they are optimistic against the
+  block's own derated timing by up to 30 ps at SS (`runs/views_readback.rst`).
+* Half-rate power is 1.5 points above a linear split between idle and full
+  load in the steady window, from enables that toggle every cycle at half
+  rate (`runs/half_rate_power.rst`). A design change is proposed there and
+  not made.
+* Clock nets are routed with the LEF's spacing, and crosstalk is not
+  analysed by any check of this flow (Chert-CAC plan, clocking).
+* The sign-off DRC deck runs on 62 of the die's 306 windows. The routed
+  database of the release run has no router violation.
 
 ## Use
 
@@ -90,15 +101,15 @@ with NumPy.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` after checking the tools |
-| `make ci` | model tests, vector check, `signoff run --only lock,design,bench,coverage,mutants`, the reset check, the flow through global placement with its checks, `signoff run --early` on the placed database, the clock-gate and SLVT shares, and the floorplan, share and reset checks on bad inputs |
+| `make ci` | model tests, vector check, `signoff run --only lock,design,bench,coverage,mutants`, the reset check, the flow through global placement with its checks, `signoff run --early` on the placed database, the clock-gate and SLVT shares, the floorplan, share and reset checks on bad inputs, the tall bench run and the bench checks on bad inputs |
 | `make place` | synthesis, floorplan and global placement with scan stitched |
 | `make cts`, `make route`, `make final` | the later stages, to the routed base design and its GDS |
 | `make eco` | the clock and timing ECO on the routed database, with its own final report and GDS |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF at maximum and minimum RC and SDC of the ECO variant, and the activity (VCD of each measured window) behind the three power figures, in `build/views/` |
 | `make readback` | the views read back as a top with two instances, at SS and FF, beside the block's own port timing |
 | `make readback-bad` | the read-back given a slow model with one arc removed, which it must refuse |
-| `make checks` | the project's own checks on the final layout |
-| `make signoff` | every stage, the whole sign-off run, the project's checks and each check on its bad input |
+| `make checks` | the project's own checks on the final layout: floorplan, reset, scan shift, clock-gate and SLVT shares, power ratios and the clock tree's insertion delay and skew |
+| `make signoff` | every stage, the ECO and the views, the whole sign-off run with `--record`, the project's checks and each on its bad input, the read-back of the views, and the tall bench run with the bench checks on bad inputs |
 | `make bench-tall` | the testbench's tall run (one frame of 2320 lines), which is not among the sign-off runs |
 | `make bench-bad` | each check of the testbench's vectors, and the tall run, on a broken copy of the RTL or vectors |
 
