@@ -10,9 +10,10 @@ given in the Chert-CAC interface document, and the floorplan and clocking in
 the Chert-CAC plan. These notes give what the chip top needs to place,
 supply, connect and time the macro.
 
-Every measured figure below comes from the build of commit 81f96db (its
-final layout of the ECO variant and its sign-off run) or from the run record
-that is named beside it. The next full run will replace them.
+Every measured figure below comes from the release run of commit 4888200
+(runs/release_1.0.rst), that is from its final layout of the ECO variant, its
+project checks, its views and its sign-off, unless another run record is named
+beside it.
 
 Views
 -----
@@ -182,23 +183,24 @@ outline does not reach them. The top connects on the pin shapes themselves
 (for example with V9 from the Pad layer). In an MY instance the straps are
 mirrored with the rest of the macro.
 
-The static drop inside the macro, with the M9 pins taken as ideal sources,
-was 1.90% on ``VDD`` (13.3 mV) and 1.91% on ``VSS`` (13.4 mV) in the sign-off
-run of the build of commit 81f96db, against the block's limit of 2% on each
-rail. That run drew 70.03 mW on the workload at the typical corner, of which
-32.37 mW were the macros with their estimated power added (see Estimates).
-The top's own drop from its bumps to the M9 straps comes on top of the
-block's figure. The chip's supply budget must therefore reserve the block's
-share, and the top's grid must be sized so that the sum stays within the
-chip's limit. That share is not set in these notes.
+The static drop inside the macro, with the M9 pins taken as ideal sources, was
+1.57% on ``VDD`` (11.0 mV) and 1.45% on ``VSS`` (10.2 mV) in the sign-off of
+the release run of commit 4888200 (runs/release_1.0.rst), against the block's
+limit of 2% on each rail. That run drew 67.38 mW on the workload at the
+typical corner, of which 32.37 mW were the macros with their estimated power
+added (see Estimates). The top's own drop from its bumps to the M9 straps
+comes on top of the block's figure. The chip's supply budget must therefore
+reserve the block's share, and the top's grid must be sized so that the sum
+stays within the chip's limit. That share is not set in these notes.
 
 Clock and reset
 ---------------
 
 ``clk`` enters on the west edge (east edge in an MY instance). The mean clock
-arrival at the registers was 454 ps at SS and 288 ps at FF in the sign-off run
-of the build of commit 81f96db. The port budgets below count from that mean
-arrival, and every register on a port path lies within 5% of the period of it.
+arrival at the registers was 458 ps at SS and 285 ps at FF in the sign-off of
+the release run of commit 4888200 (runs/release_1.0.rst). The port budgets
+below count from that mean arrival, and every register on a port path lies
+within 5% of the period of it.
 
 ==================================== ============ ===========================
 Ports                                Direction    Budget outside the macro
@@ -211,11 +213,11 @@ Ports                                Direction    Budget outside the macro
 
 The chip's clock tree balances the macro's ``clk`` pin to the macro's
 insertion delay, the mean latest arrival of the rising clock edge over all of
-its clock sinks. It is 485.0 ps at SS and 306.5 ps at FF in both modes, on
-the final layout of the build of commit 81f96db. It carries the late derate
-of 5%, so it lies above the mean arrival that the port budgets count from.
-The spread over the sinks is given in the Chert-CAC plan, section Clocking,
-reset and test.
+its clock sinks. It is 486.9 ps at SS and 302.1 ps at FF in both modes, on the
+final layout of the release run of commit 4888200 (runs/release_1.0.rst). It
+carries the late derate of 5%, so it lies above the mean arrival that the port
+budgets count from. The spread over the sinks is given in the Chert-CAC plan,
+section Clocking, reset and test.
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside the macro,
 so the top needs no synchronizer of its own. The functional constraints
@@ -248,24 +250,24 @@ Scan
 ----
 
 There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the
-west edge, 9,908 flops in all. Every flop is an SDFH cell, whose scan input
-is fed from the previous flop's inverted output (QN), so a chain with an odd
+west edge, 9,900 flops in all. Every flop is an SDFH cell, whose scan input is
+fed from the previous flop's inverted output (QN), so a chain with an odd
 number of flops inverts. The lengths and inversions below are those of the
-final netlist of the build of commit 81f96db, as ``scripts/scan_shift.py``
-prints them in ``make checks``. That check also shifts every chain in
-simulation.
+final netlist of the release run of commit 4888200 (runs/release_1.0.rst), as
+``scripts/scan_shift.py`` prints them in ``make checks``. That check also
+shifts every chain in simulation.
 
 ===== ===== =============
 Chain Flops Inverting
 ===== ===== =============
-0     1,238 no
-1     1,239 yes
-2     1,238 no
-3     1,239 yes
-4     1,238 no
-5     1,239 yes
-6     1,238 no
-7     1,239 yes
+0     1,237 yes
+1     1,238 no
+2     1,237 yes
+3     1,238 no
+4     1,237 yes
+5     1,238 no
+6     1,237 yes
+7     1,238 no
 ===== ===== =============
 
 Shift runs at 100 MHz (10 ns) with ``scan_en`` high, which also opens every
@@ -293,28 +295,25 @@ Power
 
 The standard-cell power at full load, idle and half rate, and the shares that
 the Chert-CAC verification document (section Power at idle and half rate)
-judges against their limits, are given below. They are from the run record
-``runs/half_rate_power.rst``, at the typical corner on the final netlist of
-the build of commit 81f96db. Full load and half rate are taken in the steady
-window of the run's first frame, and idle in the idle cycles after reset.
-The macros are left out of the shares. ``make views`` rebuilds the activity
-of every window into ``build/views/activity/``, with the power report beside
-it, and the next full run's figures will replace these.
+judges against their limits, are given below. They were computed at the
+typical corner on the final netlist of the release run of commit 4888200
+(runs/release_1.0.rst), whose ``make views`` writes the activity of every
+window into ``build/views/activity/`` with the power report beside it. Full
+load and half rate are taken in the steady window of the first frame, and idle
+in the idle cycles after reset. The macros are left out of the shares.
 
 ============== ================= ================= ===============
 Figure         Power (mW)        Share of full     Limit
                                  load
 ============== ================= ================= ===============
-full load      50.90             100%
-idle           2.43              4.8%              at most 15%
-half rate      27.42             53.9%             at most 60%
+full load      47.44             100%
+idle           1.81              3.8%              at most 15%
+half rate      25.28             53.3%             at most 60%
 ============== ================= ================= ===============
 
 Over the whole loaded runs, which include each frame's fill and flush, the
-shares were 5.6% at idle and 60.7% at half rate. The power-ratio check output
-of the build of commit 81f96db still judged those whole runs, and it failed
-the half-rate limit on that figure because it was made before the judged
-window was changed. The check on the next full run gives the figure of record.
+shares were 4.5% at idle and 60.1% at half rate in the same run. These are
+printed for comparison and are not judged.
 
 Estimates
 ---------
