@@ -371,31 +371,30 @@ extracted from the routed layout. From one placement, a 15 ps margin took
 the slow and fast corners read the same parasitics, each corner on its own
 as sign-off reads them.
 
-The tree on the final layout of the ECO variant, from the build of commit
-81f96db, has 10,060 clock sinks: 9,908 flops, 142 clock gates and the 10
-macro clock pins. ``scripts/clock_tree.py`` measures it in ``make checks``,
-each corner in a session of its own with its sign-off extraction and each
-mode with its own constraints. Insertion delay is the latest arrival of the
-rising edge of ``clk`` at a sink, counted from the ``clk`` pin with the late
-derate of 5%. Skew is the spread from the earliest to the latest sink. Times
-are in ps.
+The tree on the final layout of the ECO variant, from the release run of
+commit 4888200 (runs/release_1.0.rst), has 10,052 clock sinks: 9,900 flops,
+142 clock gates and the 10 macro clock pins. ``scripts/clock_tree.py``
+measures it in ``make checks``, each corner in a session of its own with its
+sign-off extraction and each mode with its own constraints. Insertion delay is
+the latest arrival of the rising edge of ``clk`` at a sink, counted from the
+``clk`` pin with the late derate of 5%. Skew is the spread from the earliest
+to the latest sink. Times are in ps.
 
 ====== ===== ======= ===== ======= ===== =========
 Corner Mode  Minimum Mean  Maximum Skew  Flop skew
 ====== ===== ======= ===== ======= ===== =========
-SS     func  247.7   485.0 606.7   358.9 194.4
-SS     shift 247.7   485.0 606.7   358.9 194.4
-FF     func  159.9   306.5 396.4   236.6 141.0
-FF     shift 159.9   306.5 396.4   236.6 141.0
+SS     func  256.1   486.9 600.7   344.6 180.8
+SS     shift 256.1   486.9 600.7   344.6 180.8
+FF     func  166.6   302.1 376.9   210.3 114.1
+FF     shift 166.6   302.1 376.9   210.3 114.1
 ====== ===== ======= ===== ======= ===== =========
 
-At both corners the earliest sink is the clock pin of the grid macro's clock
-gate and the latest is a window slot register of lane 2
-(``window_unit.g_lane[2].slots[236]``). The two modes share the tree and give
-the same figures. In shift mode the case analysis on ``scan_en`` is lifted
-for this measurement, because OpenSTA drops the clock gates' rising arc once
-``scan_en`` is 1, where the kit's views give that arc no condition. The
-figures are measured again after the next full run.
+At both corners the earliest sink is the clock pin of the clock gate of lane 7
+(``window_unit.g_lane[7].u_lane_gate``), and the latest is the first flop of
+the reset synchronizer (``reset_sync.stage1``). The two modes share the tree
+and give the same figures. In shift mode the case analysis on ``scan_en`` is
+lifted for this measurement, because OpenSTA drops the clock gates' rising arc
+once ``scan_en`` is 1, where the kit's views give that arc no condition.
 
 ``rst_n`` is synchronized by two flops at the west edge (``cac_sync``) and
 distributed through registered copies, one for each region that holds reset
@@ -422,8 +421,9 @@ not change.
 
 The chains are ordered by clock gate inside horizontal bands, so that
 neighbouring stages share a gated branch of the tree and the shift paths need
-few hold buffers. Each chain holds 1,238 or 1,239 flops and starts and ends
-at the west edge.
+few hold buffers. Each chain starts and ends at the west edge. In the release
+run of commit 4888200 (runs/release_1.0.rst) each chain held 1,237 or 1,238
+flops.
 
 The flow reads its own constraints (``flow.sdc``), which are the functional
 ones with ``scan_en`` left free, so that placement and repair also see the
