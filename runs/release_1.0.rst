@@ -59,6 +59,22 @@ Sign-off
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS chert_cac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+After it, ``signoff run signoff/chert_cac.toml --release`` ran on the same
+build, with its own output folder, and ended:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS chert_cac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With the views of this run committed under ``views/`` and the three
+``[[rebuilt]]`` entries back in the configuration, ``signoff run --only
+rebuilt`` on the same build gave:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+
 Project checks
 --------------
 
