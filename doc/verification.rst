@@ -204,7 +204,8 @@ was changed so that each flip-flop has one register name (runs/rtl_names.rst),
 after which the check proved all 9,994 registers of the synthesized netlist.
 The 80 green fields of window lane 9, which no output reads, are removed by
 synthesis and remain as RTL registers without a partner, which the check
-accepts. The check on the final layout is part of every whole sign-off run.
+accepts. In the release run of commit 4888200 (runs/release_1.0.rst) the
+check passed on the final layout.
 
 Surviving mutants
 -----------------
