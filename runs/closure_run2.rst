@@ -84,7 +84,8 @@ Sign-off of the layout with the violations
 
 The run went on through the views, the whole sign-off run and the project's
 checks. The sign-off run ended SIGNOFF PASS, with 28 checks passed. Its
-routing check and LVS found no open or short, and its DRC deck ran on 62 of
+routing check gave a ``router_violations`` figure of 0, and it and LVS found
+no open or short, and its DRC deck ran on 62 of
 the die's 306 windows, where it found nothing. The router's own 1,696
 markers stand all the same, so this layout is not taken as signed off. The
 run is recorded here for its figures, and the release is made from the run
