@@ -336,6 +336,11 @@ deep.
 Each line or grid macro is clocked through its own gate, which drives the
 macro's clock pin alone. These gates are ICGx4 cells, sized before the tree
 is built, because an ICGx1 gave 390 ps of slew at the macro's pin at SS.
+The four clock gates whose enable is timed from an input port (the input
+unit's head and tail gates, the output unit's port and marker gates) are
+SLVT. They sit at the top of their branches, about 150 ps before the mean
+arrival that the input budgets count from, and the SLVT gate's enable setup
+is about 20 ps shorter than the RVT gate's (runs/closure_run1.rst).
 
 After the tree, ``flow/clock_balance.tcl`` completes it in three steps at
 the slow corner. A leaf net whose clock pins see more than 35 ps in the
