@@ -23,8 +23,10 @@ project's checks with their bad inputs, the read-back of the views and the
 bench's extra runs in 1 h 47 min, and the whole sign-off run ended
 **SIGNOFF PASS** (28 checks passed, none open). `signoff run --release` on
 the same build then passed as well (29 checks, with the record), and the
-committed views equal the ones that the run built (`runs/release_1.0.rst`). The figures below
-are those of that run. Figures that rest on the fakeram Liberty views, which
+committed views equal the ones that the run built (`runs/release_1.0.rst`).
+The commits after 4888200 add only the run records, documents, figures and
+the committed views with their rebuilt entries. The figures below are those
+of that run. Figures that rest on the fakeram Liberty views, which
 are typical only (timing through the macros, macro power, the drop that
 includes it), are estimates.
 
