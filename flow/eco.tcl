@@ -69,7 +69,11 @@ proc detailed_route_eco {label} {
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${label}_drc.rpt \
       -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1} message]
     utl::redirectFileEnd
-    if {!$failed} return
+    if {!$failed} {
+      set violations [detailed_route_num_drvs]
+      puts "eco: $label, detailed routing left $violations violations"
+      return $violations
+    }
     set stream [open $log]
     set text [read $stream]
     close $stream
@@ -165,7 +169,7 @@ proc route_all {before label} {
     }
   }
   puts "eco: $label, $changed instances new, moved or resized, all $nets nets routed again"
-  detailed_route_eco $label
+  return [detailed_route_eco $label]
 }
 
 # The written constraints hold the port budgets' reference to the mean arrival as it was after the
@@ -218,7 +222,13 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 legalize $before
-route_all $before timing
+
+# The final route must be clean: sign-off's DRC samples windows of the die and its routing item
+# passed a layout on which this route had left 1,696 markers.
+set violations [route_all $before timing]
+if {$violations > 0} {
+  error "eco: the timing round's detailed route left $violations violations"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
