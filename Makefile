@@ -28,7 +28,8 @@ CTS_HASH := $(call stage_hash,$(PLACE_HASH),flow/pre_cts.tcl flow/post_cts.tcl f
 ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/pre_grt.tcl)
 FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),flow/final_corners.tcl)
 ECO_HASH := $(call stage_hash,$(FINAL_HASH),flow/eco.tcl)
-VIEWS_HASH := $(call stage_hash,$(ECO_HASH),flow/views.tcl scripts/power_ratio.py scripts/power_ratio_tb.sv)
+VIEWS_HASH := $(call stage_hash,$(ECO_HASH),flow/views.tcl flow/views_sdc.tcl scripts/timing_model.py \
+	scripts/power_ratio.py scripts/power_ratio_tb.sv)
 ECO := $(BUILD)/results/asap7/chert_cac/eco
 
 .PHONY: synth floorplan place cts route final eco views readback readback-bad signoff checks checks-bad \
@@ -96,39 +97,62 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/final.$(FINAL_HASH)
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	touch $@
 
-# Hand-off views, each timing view and its parasitics written in a session with its corner alone,
-# and the activity of the three power figures. The power limits are judged by the checks target, so
-# here only a run that measured nothing (exit 2) stops the stage.
+# Hand-off views. Each corner's session extracts its parasitics and measures the port tables of the
+# timing models, from which the late and early models are written. The hand-off constraints are
+# written with both corners loaded. The power limits are judged by the checks target, so here only
+# a run that measured nothing (exit 2) stops the stage.
 VIEWS := build/views
 
 $(STAMPS)/views.$(VIEWS_HASH): $(STAMPS)/eco.$(ECO_HASH)
 	rm -f $(STAMPS)/views.*
 	rm -rf $(VIEWS)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow \
-		VIEWS_DIR=$(VIEWS)
+		VIEWS_DIR=$(VIEWS) & slow=$$!; \
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast \
-		VIEWS_DIR=$(VIEWS)
+		VIEWS_DIR=$(VIEWS); status=$$?; wait $$slow && test $$status -eq 0
+	python3 scripts/timing_model.py $(VIEWS)/tables/chert_cac_slow.tables --out $(VIEWS)
+	python3 scripts/timing_model.py $(VIEWS)/tables/chert_cac_fast.tables --out $(VIEWS)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_func_sdc MODE=func \
+		VIEWS_DIR=$(VIEWS) & func=$$!; \
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_shift_sdc MODE=shift \
+		VIEWS_DIR=$(VIEWS); status=$$?; wait $$func && test $$status -eq 0
 	mkdir -p $(VIEWS)/activity
 	python3 scripts/power_ratio.py --odb $(ECO)/6_final.odb --out $(VIEWS)/activity \
 		> $(VIEWS)/activity/power_ratio.txt; test $$? -ne 2
 	touch $@
 
-# the views read back as the chip top reads them, two instances at SS and at FF, against the
-# block's own timing of its ports
+# The views read back as the chip top reads them: two instances from the abstract and the models,
+# at SS and FF in both modes, each arc against the block's own derated timing of its port, the
+# abstract against the layout, and the hand-off constraints in a plain OpenSTA session.
 readback: views
 	mkdir -p build/readback
 	python3 scripts/top_readback.py --views $(VIEWS) --odb $(ECO)/6_final.odb --work build/readback \
-		| tee build/readback/table.txt
+		--jobs $(THREADS) | tee build/readback/table.txt
 
-# a slow model whose pi_ready has lost its clock-to-output arc
+# A slow late model whose pi_ready clock-to-output is 10 ps short, and an abstract with one pin
+# moved by 0.5 um. The read-back must refuse each, naming the arc or the pin.
+BAD_VIEWS := $(BUILD)/bad/views
+bad_views = rm -rf $(BAD_VIEWS)/$(1) && mkdir -p $(BAD_VIEWS)/$(1) && \
+	for file in $(CURDIR)/$(VIEWS)/chert_cac*; do ln -s $$file $(BAD_VIEWS)/$(1)/; done
+
 readback-bad: views
-	rm -rf $(BUILD)/bad/views && mkdir -p $(BUILD)/bad/views
-	ln -s $(CURDIR)/$(VIEWS)/chert_cac.lef $(CURDIR)/$(VIEWS)/chert_cac_rcmax.spef $(BUILD)/bad/views/
-	sed '/pin("pi_ready")/,/^    }/{/timing()/,/^      }/d}' $(VIEWS)/chert_cac_slow.lib > $(BUILD)/bad/views/chert_cac_slow.lib
-	test $$(sed -n '/pin("pi_ready")/,/^    }/p' $(BUILD)/bad/views/chert_cac_slow.lib | grep -c 'timing()') -eq 0
-	python3 scripts/top_readback.py --views $(BUILD)/bad/views --odb $(ECO)/6_final.odb \
-		--work $(BUILD)/bad/readback --corners slow > $(BUILD)/bad/readback.txt 2>&1; test $$? -eq 1
-	grep 'pi_ready clock_to_output_max at SS is unmatched' $(BUILD)/bad/readback.txt
+	$(call bad_views,model)
+	rm $(BAD_VIEWS)/model/chert_cac_slow_late.lib $(BAD_VIEWS)/model/chert_cac_slow_early.lib
+	awk '$$1 == "output" && $$2 == "pi_ready" { $$6 -= 10 } { print }' $(VIEWS)/tables/chert_cac_slow.tables \
+		> $(BAD_VIEWS)/model/chert_cac_slow.tables
+	test $$(diff $(VIEWS)/tables/chert_cac_slow.tables $(BAD_VIEWS)/model/chert_cac_slow.tables | grep -c '^>') -gt 0
+	python3 scripts/timing_model.py $(BAD_VIEWS)/model/chert_cac_slow.tables --out $(BAD_VIEWS)/model
+	python3 scripts/top_readback.py --views $(BAD_VIEWS)/model --odb $(ECO)/6_final.odb --corners slow \
+		--modes func --work $(BAD_VIEWS)/model/work > $(BAD_VIEWS)/model.txt 2>&1; test $$? -eq 1
+	grep 'pi_ready clock_to_output_max .* at SS in func is optimistic' $(BAD_VIEWS)/model.txt
+	$(call bad_views,abstract)
+	rm $(BAD_VIEWS)/abstract/chert_cac.lef
+	awk '/^ *PIN scan_in\[3\]/ { inside = 1 } inside && /^ *RECT / && !moved { $$3 += 0.5; $$5 += 0.5; moved = 1 } \
+		/^ *END scan_in\[3\]/ { inside = 0 } { print }' $(VIEWS)/chert_cac.lef > $(BAD_VIEWS)/abstract/chert_cac.lef
+	test $$(diff $(VIEWS)/chert_cac.lef $(BAD_VIEWS)/abstract/chert_cac.lef | grep -c '^>') -eq 1
+	python3 scripts/top_readback.py --views $(BAD_VIEWS)/abstract --odb $(ECO)/6_final.odb --corners slow \
+		--modes func --work $(BAD_VIEWS)/abstract/work > $(BAD_VIEWS)/abstract.txt 2>&1; test $$? -eq 1
+	grep 'geometry: .*scan_in\[3\]' $(BAD_VIEWS)/abstract.txt
 
 CHECKS := $(BUILD)/checks
 PARASITICS := build/signoff/chert_cac/parasitics

@@ -19,41 +19,89 @@ Views
 -----
 
 ``make views`` writes the views into ``build/views/``. The abstract and the
-two timing models are also kept under ``views/``, and a whole sign-off run
+four timing models are also kept under ``views/``, and a whole sign-off run
 compares them with the ones it has just built.
 
-=========================== ================================================
-File                        Content
-=========================== ================================================
-``chert_cac.gds``           layout, with the fakeram macros as references
-``chert_cac.lef``           abstract, class BLOCK, 334.692 by 86.940 um
-``chert_cac_slow.lib``      timing model at SS, 0.63 V, 100 C
-``chert_cac_fast.lib``      timing model at FF, 0.77 V, 0 C
-``chert_cac.v``             scan-inserted gate netlist, without fill and taps
-``chert_cac_rcmax.spef``    parasitics for timing at SS (maximum RC)
-``chert_cac_rcmin.spef``    parasitics for timing at FF (minimum RC)
-``chert_cac_func.sdc``      constraints of the functional mode
-``chert_cac_shift.sdc``     constraints of the scan shift mode
-``activity/``               activity (VCD) of each window behind the power
-                            figures, with a file naming its test and window,
-                            and the power report
-=========================== ================================================
+============================= ================================================
+File                          Content
+============================= ================================================
+``chert_cac.gds``             layout, with the fakeram macros as references
+``chert_cac.lef``             abstract, class BLOCK, 334.692 by 86.940 um
+``chert_cac_slow_late.lib``   timing model at SS, 0.63 V, 100 C, late paths
+``chert_cac_slow_early.lib``  timing model at SS, early paths
+``chert_cac_fast_late.lib``   timing model at FF, 0.77 V, 0 C, late paths
+``chert_cac_fast_early.lib``  timing model at FF, early paths
+``chert_cac.v``               scan-inserted gate netlist, without fill and taps
+``chert_cac_rcmax.spef``      parasitics for timing at SS (maximum RC)
+``chert_cac_rcmin.spef``      parasitics for timing at FF (minimum RC)
+``chert_cac_func.sdc``        constraints of the functional mode
+``chert_cac_shift.sdc``       constraints of the scan shift mode
+``activity/``                 activity (VCD) of each window behind the power
+                              figures, with a file naming its test and window,
+                              and the power report
+============================= ================================================
 
-Each timing model and its parasitics are written in a session with only its
-own corner loaded, so that the fast model does not take the slow
-clock-to-output times. ASAP7 has a single set of extraction rules, so both
-parasitics files come from the same rules and are equal but for their date
-line. The models are written from the functional constraints without
-``set_driving_cell``, so the top's own driver of ``clk`` is not counted
-twice.
+ASAP7 has a single set of extraction rules, so both parasitics files come
+from the same rules and are equal but for their date line.
 
-The models carry no on-chip variation derate, and each output arc serves
-both early and late paths. The top must time the macro with propagated
-clocks, since an ideal clock drops the model's internal clock tree delay from
-every arc. ``make readback`` times two instances from the views at SS and FF
-and sets their arcs beside the block's own timing of the same ports. The
-differences and their causes are given in the run record
-``runs/views_readback.rst``.
+Timing models
+~~~~~~~~~~~~~
+
+The models hold the block's own timing at its ports under its sign-off
+derates (5% on cells and nets, 10% on the fakeram macros), as the Chert-CAC
+plan, section Timing models, describes. Each corner has a late model and an
+early model. In OpenSTA the top reads them for each corner as follows, and
+the same pair serves the functional and the shift mode.
+
+::
+
+   read_liberty -corner slow -max chert_cac_slow_late.lib
+   read_liberty -corner slow -min chert_cac_slow_early.lib
+   read_liberty -corner fast -max chert_cac_fast_late.lib
+   read_liberty -corner fast -min chert_cac_fast_early.lib
+
+The top must time the macro with its clock propagated. The arcs count from
+the clock edge at the ``clk`` pin and include the macro's own insertion, and
+OpenSTA takes the model's insertion off every arc when the clock is ideal.
+The ``clk`` pin carries the earliest and latest insertion to the registers as
+clock tree path arcs, which the top's tree balancing can read. The tables
+cover transitions of 5 to 160 ps at every input, ``clk`` included, and loads
+of 1 to 40 fF at every output.
+
+============================== ========= ======= ========================================
+Pin                            Setup and Clock   Note
+                               hold      to
+                                         output
+============================== ========= ======= ========================================
+``pi_valid``, ``pi_data``,     yes               the pin capacitance is the port net's
+markers, ``po_ready``                            (four fifths of its wire in the early
+                                                 model)
+``scan_in``                    yes
+``scan_en``                    yes               measured with no case analysis, so the
+                                                 top can time a change of ``scan_en``
+``rst_n``                      setup             see Clock and reset
+``pi_ready``, ``po_*``,                  yes     no pin capacitance, the port wire is in
+``scan_out``                                     the tables
+============================== ========= ======= ========================================
+
+``make readback`` holds every arc of the models to the block's own derated
+timing of the same port on the final layout, at SS and FF in both modes, with
+a tolerance of 3 ps, or 10 ps where the model is pessimistic. The figures of
+the release run are in runs/views_readback.rst.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+``chert_cac_func.sdc`` and ``chert_cac_shift.sdc`` are the constraints that
+the block is signed off with, for timing the netlist and parasitics of the
+macro flat. They need no file beyond themselves. The port budgets count from
+the clock arrival at one named register, the register nearest the mean
+arrival over all registers at both corners, and a comment in each file gives
+that register's arrival and the mean at SS and FF. The clock is propagated.
+The shift constraints hold ``scan_en`` at 1. OpenSTA passes no rising edge
+through an ICG cell whose test enable is held at 1, so a plain OpenSTA run of
+the shift constraints leaves the gated registers untimed. ``make readback``
+and the clock tree check lift that case analysis when they time shift.
 
 Placement
 ---------
@@ -221,8 +269,25 @@ section Clocking, reset and test.
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside the macro,
 so the top needs no synchronizer of its own. The functional constraints
-bound the path from the pin to the first synchronizer stage by 889 ps and
-give it no hold check. ``rst_n`` may be asserted at any time, and the clock
+bound the path from the pin to the first synchronizer stage by 889 ps,
+without the clock latency, and give it no hold check. The timing models
+carry that path as a setup arc of ``rst_n``, the pin's delay to the first
+synchronizer stage plus that flop's setup time, which is 54 ps at SS and 33
+ps at FF for a 20 ps transition at the pin. The top bounds its own reset net
+in the same form, so that the two add up to the block's bound. For an
+instance ``u_cac0`` whose reset comes from the top's port ``chip_rst_n``,
+that is:
+
+::
+
+   set_max_delay 889 -ignore_clock_latency -from [get_ports chip_rst_n] -to [get_pins u_cac0/rst_n]
+   set_false_path -hold -to [get_pins u_cac0/rst_n]
+
+OpenSTA then takes the arc off the 889 ps. Timed as an ordinary synchronous
+input instead, the arc reads as if the synchronizer were clocked at the pin,
+which is pessimistic by the macro's insertion delay.
+
+``rst_n`` may be asserted at any time, and the clock
 must run while it is low. It must be held low for at least 8 cycles of
 ``clk`` (Chert-CAC interface, section Reset). The Chert-CAC plan, section
 Clocking, reset and test, counts 5 of them as needed inside the macro and
@@ -287,8 +352,12 @@ therefore change ``scan_en`` within 320 ps after the mean arrival of a rising
 clock edge, and then let at least one full shift period of 10 ns pass before
 the first shift edge. One shift period covers the 11 periods of 889 ps. The
 same rule applies when ``scan_en`` falls before the first edge of functional
-operation. The settling time of the ``scan_en`` tree in the final layout was
-not measured, and sign-off does not check it.
+operation. Sign-off does not time a change of ``scan_en``, but the timing
+models carry its arcs, measured on the final layout with no case analysis.
+With a 20 ps transition at ``clk``, ``scan_en`` must arrive 866 ps before the
+rising edge at the ``clk`` pin at SS (455 ps at FF) and hold for 333 ps after
+it (241 ps at FF), so a top that times its shift mode with ``scan_en`` free
+checks the rule above against the macro's own tree.
 
 Power
 -----
@@ -323,8 +392,8 @@ Two groups of figures rest on estimates, not on characterized views.
 Timing through the line and grid macros rests on the fakeram Liberty views,
 which are typical only. Sign-off therefore derates their cell delays by 10%
 (0.90 early and 1.10 late), twice the 5% applied to every other cell and net.
-The timing models handed to the top carry no derate at all, as described
-under Views, so arcs through the macros are estimates in them too.
+The timing models carry the same derates, so their arcs through the macros
+are estimates too.
 
 Macro power is taken from the Chert-CAC plan, section Floorplan, which
 estimates 2.0 mW for each line macro and 0.3 mW for the grid macro.

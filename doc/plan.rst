@@ -484,6 +484,77 @@ pins. Static drop is at most 2% on each rail. Sign-off adds 2.0 mW to each
 line macro's Liberty power and 0.3 mW to the grid macro's, and the grid is
 sized for that sum.
 
+Timing models
+-------------
+
+The chip top times the macro from Liberty models at SS and FF, and reads them
+with the abstract. ``flow/views.tcl`` measures the block's own timing at each
+port on the final layout, one corner a session with that corner's
+extraction, and ``scripts/timing_model.py`` writes the models from those
+tables. OpenSTA's ``write_timing_model`` is not used. Its models of release
+1.0 were optimistic against the block's sign-off timing in four ways
+(runs/views_readback.rst): they left out the 5% and 10% derates, served early
+and late paths from one table, gave each output pin the capacitance of the
+port wire that the delay tables already held, and took the reset
+synchronizer's clock latency off the ``rst_n`` arc.
+
+Every figure is taken from the clock edge at the ``clk`` pin, with the derates
+of the functional constraints and with no uncertainty and no outside delay,
+since the top applies its own. Each edge at each port has a path group of its
+own, so one search gives the worst path of every port. Each corner has a late
+and an early model, and the top reads the late one for late paths and the
+early one for early paths.
+
+=============================== ========================================= =====================
+Arc                             Figure                                    Table index
+=============================== ========================================= =====================
+input setup                     latest arrival from the pin plus the      clock transition,
+                                capture register's setup, less the        data transition
+                                earliest capture clock
+input hold                      latest capture clock plus the register's  clock transition,
+                                hold, less the earliest arrival from the  data transition
+                                pin
+clock to output, late model     latest arrival at the pin                 clock transition,
+                                                                          output load
+clock to output, early model    earliest arrival at the pin               clock transition,
+                                                                          output load
+``clk`` insertion               earliest and latest arrival at the        clock transition
+                                register clock pins (clock tree path
+                                arcs)
+=============================== ========================================= =====================
+
+Setup, hold and insertion are equal in the two models. The transitions run
+from 5 to 160 ps and the load from 1 to 40 fF, and each pin's limit is the
+end of its range. An output pin has no capacitance of its own, because its
+tables already hold the port wire. An input pin has the capacitance of its
+port net, wire and gates, in the late model. The early model counts the gates
+and four fifths of the wire. A top lumps the pin's capacitance at the pin,
+which delays its driver more than the distributed port wire does, and with
+the whole wire in the early model the read-back of the first build found hold
+up to 3.4 ps optimistic at SS on ``po_ready``, whose port wire is 8.3 fF.
+
+``rst_n`` has a setup arc only, the delay from the pin to the first
+synchronizer stage plus that flop's setup time, without the clock latency.
+It is the figure that the functional constraints bound by ``set_max_delay
+-ignore_clock_latency``, and a top applies it in the same form (Chert-CAC
+integration notes, section Clock and reset). ``scan_en`` is measured with no
+case analysis, so its arcs to every scan flop and clock gate are in the
+models. The other arcs are the same whichever value ``scan_en`` holds, so one
+pair of models serves both modes.
+
+``make readback`` holds every arc to the block. It links two instances from
+the abstract and the models at SS and FF, in both modes, with the top's clock
+propagated, a 20 ps transition at ``clk``, a BUFx4 driver at each input and a
+5 fF load at each output, and times the block flat under the same conditions
+with its mode's constraints and budgets counted from the clock edge. Each
+setup and hold requirement, clock-to-output time and insertion of the models
+must be within 3 ps of the block's own, or pessimistic by at most 10 ps. The
+same target compares the abstract with the GDS (outline, pin names, layers
+and shapes) and reads the hand-off constraints in a plain OpenSTA session.
+The hand-off constraints name the register nearest the mean clock arrival at
+both corners, from which the port budgets count, where the flow's own
+constraints find it with the sign-off installation's helper.
+
 RTL freeze
 ----------
 

@@ -41,9 +41,9 @@ committed = "views/chert_cac.lef"
 built = "build/views/chert_cac.lef"
 
 [[rebuilt]]
-committed = "views/chert_cac_slow.lib"
-built = "build/views/chert_cac_slow.lib"
+committed = "views/chert_cac_*_late.lib"
+built = "build/views/chert_cac_*_late.lib"
 
 [[rebuilt]]
-committed = "views/chert_cac_fast.lib"
-built = "build/views/chert_cac_fast.lib"
+committed = "views/chert_cac_*_early.lib"
+built = "build/views/chert_cac_*_early.lib"

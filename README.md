@@ -108,9 +108,9 @@ with NumPy.
 | `make place` | synthesis, floorplan and global placement with scan stitched |
 | `make cts`, `make route`, `make final` | the later stages, to the routed base design and its GDS |
 | `make eco` | the clock and timing ECO on the routed database, with its own final report and GDS |
-| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF at maximum and minimum RC and SDC of the ECO variant, and the activity (VCD of each measured window) behind the three power figures, in `build/views/` |
-| `make readback` | the views read back as a top with two instances, at SS and FF, beside the block's own port timing |
-| `make readback-bad` | the read-back given a slow model with one arc removed, which it must refuse |
+| `make views` | GDS, LEF, late and early Liberty models at SS and FF, netlist, SPEF at maximum and minimum RC and the hand-off SDC of both modes, of the ECO variant, and the activity (VCD of each measured window) behind the three power figures, in `build/views/` |
+| `make readback` | the views read back as a top with two instances, at SS and FF in both modes, every arc held to the block's own derated timing of its port; the LEF compared with the GDS; the hand-off SDC read in a plain OpenSTA session |
+| `make readback-bad` | the read-back given a model with one arc 10 ps optimistic and a LEF with one pin moved, each of which it must refuse |
 | `make checks` | the project's own checks on the final layout: floorplan, reset, scan shift, clock-gate and SLVT shares, power ratios and the clock tree's insertion delay and skew |
 | `make signoff` | every stage, the ECO and the views, the whole sign-off run with `--record`, the project's checks and each on its bad input, the read-back of the views, and the tall bench run with the bench checks on bad inputs |
 | `make bench-tall` | the testbench's tall run (one frame of 2320 lines), which is not among the sign-off runs |
