@@ -10,10 +10,11 @@ given in the Chert-CAC interface document, and the floorplan and clocking in
 the Chert-CAC plan. These notes give what the chip top needs to place,
 supply, connect and time the macro.
 
-Every measured figure below comes from the release run of commit 4888200
-(runs/release_1.0.rst), that is from its final layout of the ECO variant, its
+Every measured figure below comes from the release run of commit afa5a1d
+(runs/release_1.1.rst), that is from its final layout of the ECO variant, its
 project checks, its views and its sign-off, unless another run record is named
-beside it.
+beside it. Release 1.1 keeps the layout of release 1.0, and the figures equal
+those of the release 1.0 run.
 
 Views
 -----
@@ -233,7 +234,7 @@ mirrored with the rest of the macro.
 
 The static drop inside the macro, with the M9 pins taken as ideal sources, was
 1.57% on ``VDD`` (11.0 mV) and 1.45% on ``VSS`` (10.2 mV) in the sign-off of
-the release run of commit 4888200 (runs/release_1.0.rst), against the block's
+the release run of commit afa5a1d (runs/release_1.1.rst), against the block's
 limit of 2% on each rail. That run drew 67.38 mW on the workload at the
 typical corner, of which 32.37 mW were the macros with their estimated power
 added (see Estimates). The top's own drop from its bumps to the M9 straps
@@ -246,7 +247,7 @@ Clock and reset
 
 ``clk`` enters on the west edge (east edge in an MY instance). The mean clock
 arrival at the registers was 458 ps at SS and 285 ps at FF in the sign-off of
-the release run of commit 4888200 (runs/release_1.0.rst). The port budgets
+the release run of commit afa5a1d (runs/release_1.1.rst). The port budgets
 below count from that mean arrival, and every register on a port path lies
 within 5% of the period of it.
 
@@ -262,7 +263,7 @@ Ports                                Direction    Budget outside the macro
 The chip's clock tree balances the macro's ``clk`` pin to the macro's
 insertion delay, the mean latest arrival of the rising clock edge over all of
 its clock sinks. It is 486.9 ps at SS and 302.1 ps at FF in both modes, on the
-final layout of the release run of commit 4888200 (runs/release_1.0.rst). It
+final layout of the release run of commit afa5a1d (runs/release_1.1.rst). It
 carries the late derate of 5%, so it lies above the mean arrival that the port
 budgets count from. The spread over the sinks is given in the Chert-CAC plan,
 section Clocking, reset and test.
@@ -318,7 +319,7 @@ There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the
 west edge, 9,900 flops in all. Every flop is an SDFH cell, whose scan input is
 fed from the previous flop's inverted output (QN), so a chain with an odd
 number of flops inverts. The lengths and inversions below are those of the
-final netlist of the release run of commit 4888200 (runs/release_1.0.rst), as
+final netlist of the release run of commit afa5a1d (runs/release_1.1.rst), as
 ``scripts/scan_shift.py`` prints them in ``make checks``. That check also
 shifts every chain in simulation.
 
@@ -365,8 +366,8 @@ Power
 The standard-cell power at full load, idle and half rate, and the shares that
 the Chert-CAC verification document (section Power at idle and half rate)
 judges against their limits, are given below. They were computed at the
-typical corner on the final netlist of the release run of commit 4888200
-(runs/release_1.0.rst), whose ``make views`` writes the activity of every
+typical corner on the final netlist of the release run of commit afa5a1d
+(runs/release_1.1.rst), whose ``make views`` writes the activity of every
 window into ``build/views/activity/`` with the power report beside it. Full
 load and half rate are taken in the steady window of the first frame, and idle
 in the idle cycles after reset. The macros are left out of the shares.

@@ -20,3 +20,4 @@ tree_stage trial,detailed route,,,,0,0,,
 closure_run1 0e57dec,sign-off (ECO variant),9.6,0.0,-7.8,0,0,8833,56290
 closure_run2 66ef764,sign-off (ECO variant; 1696 router markers),8.5,0.0,4.8,0,1696,8672,56205
 release_1.0 4888200,sign-off (ECO variant),6.7,0.0,3.3,0,0,8672,56205
+release_1.1 afa5a1d,sign-off (ECO variant),6.7,0.0,3.3,0,0,8672,56205

@@ -10,25 +10,32 @@ clock of 889 ps (1.125 GHz) at SS.
 
 ![routed layout](runs/layout_final.png)
 
-The final layout of release 1.0, 334.7 by 86.9 um, coloured by unit: window
-blue, gather orange, line-store staging green, resampler red, detail purple,
-grid interpolator brown, input pink, configuration cyan, output olive, other
-cells grey, macros dark grey. The picture is drawn by
-`scripts/layout_picture.py` from the final DEF of the release run.
+The final layout of release 1.0, which release 1.1 keeps, 334.7 by 86.9 um,
+coloured by unit: window blue, gather orange, line-store staging green,
+resampler red, detail purple, grid interpolator brown, input pink,
+configuration cyan, output olive, other cells grey, macros dark grey. The
+picture is drawn by `scripts/layout_picture.py` from the final DEF of the
+release 1.0 run.
 
-This is **release 1.0**, commit 4888200. One `make signoff` from a clean
-checkout of that commit, with an empty build folder and ten threads, ran
-every stage to GDS, the ECO, the views, the whole sign-off run, the
-project's checks with their bad inputs, the read-back of the views and the
-bench's extra runs in 1 h 47 min, and the whole sign-off run ended
-**SIGNOFF PASS** (28 checks passed, none open). `signoff run --release` on
-the same build then passed as well (29 checks, with the record), and the
-committed views equal the ones that the run built (`runs/release_1.0.rst`).
-The commits after 4888200 add only the run records, documents, figures and
-the committed views with their rebuilt entries. The figures below are those
-of that run. Figures that rest on the fakeram Liberty views, which
-are typical only (timing through the macros, macro power, the drop that
-includes it), are estimates.
+This is **release 1.1**, commit afa5a1d. It keeps the layout, RTL and
+testbench of release 1.0 (commit 4888200) and hands over new timing models:
+a late and an early Liberty model at SS and at FF, written from the block's
+own derated timing at its ports, which a top can sign off with. One `make
+signoff` from a clean checkout of afa5a1d, with an empty build folder and
+ten threads, ran every stage to GDS, the ECO, the views, the whole sign-off
+run, the project's checks with their bad inputs, the read-back of the views
+with its bad inputs and the bench's extra runs in 2 h 1 min, and the whole
+sign-off run ended **SIGNOFF PASS** (28 checks passed, none open, the
+committed views compared by `rebuilt`). `signoff run --release` on the same
+build then passed as well (`runs/release_1.1.rst`). The read-back held all
+2,800 arcs of the models at SS and FF in both modes within 3 ps of the
+block's own figures, compared the abstract with the GDS and read the
+hand-off constraints in plain OpenSTA (`runs/views_readback.rst`). The
+commits after afa5a1d add only the run records, documents and figures. The
+figures below are those of the release 1.1 run, which equal release 1.0's.
+Figures that rest on the fakeram Liberty views, which are typical only
+(timing through the macros, macro power, the drop that includes it), are
+estimates. Release 1.0 stays buildable from its own commit.
 
 ## RTL freeze
 
@@ -40,7 +47,7 @@ first sign-off run (`runs/rtl_names.rst`).
 
 ## Targets
 
-Measured in the release run of commit 4888200 (`runs/release_1.0.rst`),
+Measured in the release run of commit afa5a1d (`runs/release_1.1.rst`),
 unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
@@ -65,6 +72,7 @@ unless the source says otherwise.
 | full-load power | | 67.4 mW, 32.4 mW of it macros (estimate) | whole sign-off run, whole workload run with the macro adders |
 | idle power | <= 15% of full load | 3.8% (1.81 of 47.44 mW) | `scripts/power_ratio.py`, standard cells, typical corner, steady window |
 | half-rate power | <= 60% of full load | 53.3% (25.28 of 47.44 mW); 60.1% over the whole runs with fill and flush, not judged | same script (`runs/half_rate_power.rst`) |
+| timing models against the block's derated timing | within 3 ps, or pessimistic by at most 10 ps | 2,800 arcs at SS and FF in both modes, -0.9 to +2.0 ps | `make readback` (`runs/views_readback.rst`) |
 | clock insertion delay | | mean 486.9 ps at SS and 302.1 ps at FF over 10,052 sinks (flops, gates, macro pins), skew over all 344.6 and 210.3 ps, over flops 180.8 and 114.1 ps | `scripts/clock_tree.py` |
 
 The sign-off power covers the whole workload run, with 2.0 mW added to each
@@ -82,9 +90,9 @@ Nothing stands in `signoff/pending`. These points remain:
 
 * Timing and power through the ten fakeram macros rest on their
   typical-only Liberty views, and are estimates.
-* The timing models in `views/` carry no on-chip variation derate and use
-  one table for early and late paths, so they are optimistic against the
-  block's own derated timing by up to 30 ps at SS (`runs/views_readback.rst`).
+* The timing models are held to the block at one load, one driver and one
+  clock transition, and their early input capacitance (four fifths of each
+  port wire) is set for drivers of about a BUFx4 (`runs/views_readback.rst`).
 * Half-rate power is 1.5 points above a linear split between idle and full
   load in the steady window, from enables that toggle every cycle at half
   rate (`runs/half_rate_power.rst`). A design change is proposed there and
