@@ -100,8 +100,8 @@ and clock transition are points of the tables. The inputs differ by up to
 2 ps, for three reasons. The BUFx4 driver's transition falls between the
 table's points, the top drives a lumped pin capacitance where the block
 drives the port's wire, and the ``rst_n`` and ``po_ready`` nets are the
-longest input wires. On a development build of the same layout, whose views
-equal this run's byte for byte, the same read-back in ``func`` with 30 ps at
+longest input wires. On a development build of the same layout, whose abstract, models and
+constraints equal this run's, the same read-back in ``func`` with 30 ps at
 ``clk``, between two points of the tables, moved no difference by more than
 0.2 ps.
 
