@@ -95,12 +95,12 @@ The block's own figures lie in these ranges at SS: setup requirements of
 requirements of 261 to 329 ps, clock to output of 510 to 674 ps, insertion
 of 347 to 655 ps, and 827 to 866 ps of setup on ``scan_en``.
 
-The outputs and the insertion come out exact, because the read-back's load
-and clock transition are points of the tables. The inputs differ by up to
-2 ps, for three reasons. The BUFx4 driver's transition falls between the
-table's points, the top drives a lumped pin capacitance where the block
-drives the port's wire, and the ``rst_n`` and ``po_ready`` nets are the
-longest input wires. On a development build of the same layout, whose abstract, models and
+The outputs and the insertion come out exact, because the read-back's load and
+clock transition are points of the tables. The inputs differ by up to 2 ps,
+for three reasons. The BUFx4 driver's transition falls between the table's
+points, the top drives a lumped pin capacitance where the block drives the
+port's wire, and the ``rst_n`` and ``po_ready`` nets are the longest input
+wires. On a development build of the same layout, whose abstract, models and
 constraints equal this run's, the same read-back in ``func`` with 30 ps at
 ``clk``, between two points of the tables, moved no difference by more than
 0.2 ps.
