@@ -159,11 +159,12 @@ Not checked
 
 The read-back times the models at one load (5 fF), one driver (BUFx4) and a
 clock transition of 20 ps, with the 30 ps trial above. Other points of the
-tables are not compared with the block. The top has no wires or derates of
-its own. The early input capacitance is set from this build's wires and the
-BUFx4 driver. Behind a much stronger driver the wire shields more of its
-capacitance, and the early model's hold can then come out optimistic. The mirrored placement of the second instance was not
-timed, and the abstract's obstructions are not compared with the GDS. The
-hand-off constraints are read, not timed against sign-off. In ``shift``,
-OpenSTA leaves the gated registers untimed while ``scan_en`` is held at 1, so
-the read-back times ``shift`` with ``scan_en`` free on both sides.
+tables are not compared with the block. The top has no wires or derates of its
+own. The early input capacitance is set from this build's wires and the BUFx4
+driver. Behind a much stronger driver the wire shields more of its
+capacitance, and the early model's hold can then come out optimistic. The
+mirrored placement of the second instance was not timed, and the abstract's
+obstructions are not compared with the GDS. The hand-off constraints are read,
+not timed against sign-off. In ``shift``, OpenSTA leaves the gated registers
+untimed while ``scan_en`` is held at 1, so the read-back times ``shift`` with
+``scan_en`` free on both sides.
