@@ -243,11 +243,14 @@ measurement on the final layout.
        flop and every gate and clone, are timed by no sign-off mode. The plan
        said that the shift constraints timed them.
      - medium
-     - The plan's statement is corrected. Timing ``scan_en`` in the shift
-       mode without case analysis changes the hand-off constraints and the
-       timing models, so it is left open in release 1.2. The flow's own
-       constraints time these paths at every stage with a multicycle of 11.
-     - open
+     - The plan's statement is corrected. In release 1.2 the row was left
+       open, because the change reaches the hand-off constraints and the
+       timing models. In release 1.3 the shift constraints leave ``scan_en``
+       free with the tester's budget, so every ``SE`` pin and every scan
+       path is timed at 10 ns in every corner, and the hand-off constraints,
+       models and read-back follow.
+     - release 1.3 sign-off run, shift mode at SS, TT and FF
+       (runs/shift_timing.rst, runs/release_1.3.rst)
    * - C7
      - With propagated transitions the cells of the largest-load path sum to
        290 ps rather than 261 ps, and the wires to about 60 ps, so that path
@@ -264,3 +267,113 @@ measurement on the final layout.
      - low
      - The new net takes the rule of the net it was cut from.
      - tree stage log (nets under the rule)
+
+Spare cell and shift review
+---------------------------
+
+The plan's spare cells, its method for metal-only changes and the new shift
+constraints were reviewed against the requirements for release 1.3, before
+the first run of that release, by working mode changes, corners and later
+changes through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A four-bit register of a change connects to a region's reset copy,
+       whose route runs on V4 and above across the strip. Removing and
+       rerouting every touched net, as the method said, changes wiring on
+       the layers that the variant's ``[frozen]`` table holds, and the router
+       also moves untouched neighbours and the clock trunk.
+     - high
+     - The patch is routed in a scratch session from the DEF, with every
+       untouched net held as a special net. A touched net keeps its wires
+       and gets only its new branches, on M1 to M4. A change that needs a
+       layer above M4 is more than a metal change.
+     - open: the first metal-only change runs the variant's ``frozen``
+       check and ``clock_tree.py``. No trial patch was run in release 1.3.
+   * - S2
+     - OpenROAD refuses to disconnect a pin of a ``dont_touch`` instance or
+       net, so the change's first edit stops on a spare, and the spare check
+       would fail on every used spare whose inputs are no longer tied.
+     - medium
+     - The change's script clears ``dont_touch`` on the spares that it uses
+       and on their tie nets, edits, and sets it again. The variant's spare
+       check is given the list of used spares.
+     - open: the first metal-only change
+   * - S3
+     - One line buffer cluster at the centroid of all line buffer registers
+       lands in the centre gap, 110 to 130 um from the staging registers of
+       the outer macros, so a patch there crosses the strip twice.
+     - medium
+     - Clusters are placed region by region: a unit gets clusters in every
+       region that holds at least 100 of its registers. A change may use
+       another unit's cluster within 40 um.
+     - ``spare_cells.py`` (clusters by unit and region, distance from every
+       register to its nearest cluster) on the final layout
+   * - S4
+     - Mapped gate by gate from a netlist of the full library, a four-bit
+       register with enable and reset needs five inverters and four NOR2
+       gates against four and three in a cluster, and a decode rebuilt from
+       spares needs more again.
+     - medium
+     - Cones are mapped by function, by ABC against a Liberty of the spare
+       types only, and the script reports each cluster's use before any
+       edit. A change that does not fit one cluster takes two.
+     - open: the first metal-only change's dry run
+   * - S5
+     - A leaf buffer sized for 6 fF (BUFx4) that takes four spare flops and a
+       15 um spur reaches about 38 ps in the estimate and about 58 ps routed,
+       over the 50 ps at which a leaf is split, and a metal-only change can
+       neither split it nor resize it. The plan's claim that 24 pins routed
+       under 50 ps contradicted its own record of release 1.2.
+     - medium
+     - Spare flops are clocked by the cluster's BUFx4 as their own leaf
+       buffer, driven from the gate's output net, so no leaf takes more
+       load. The claim is removed.
+     - open: the first metal-only change (``clock_tree.py`` transition at
+       every leaf of the variant)
+   * - S6
+     - A spliced spare flop with its ``SE`` still tied captures ``D`` in
+       shift and corrupts every later bit of its chain, and a splice across
+       taps needs more hold delay than the cluster's buffers give.
+     - medium
+     - A splice joins ``SE`` to ``scan_en`` and lies between two flops of
+       the same gate. Each cluster has two HB4 delay cells.
+     - open: the scan shift simulation of the first change that splices
+   * - S7
+     - A start database kept beside the release is either a committed
+       routed database or outside the checkout, where the ``frozen`` check
+       cannot find it.
+     - medium
+     - The start database is the final layout that ``make`` builds from the
+       release commit, and the RTL change is a patch in ``eco/`` applied to a
+       copy.
+     - open: the first metal-only change's ``make signoff``
+   * - S8
+     - One cluster for every 700 registers gives 14, 16 or 20 clusters by the
+       rounding chosen.
+     - low
+     - Rounded to the nearest, at least one, now region by region.
+     - spare insertion log, ``spare_cells.py``
+   * - S9
+     - The plan still said that the tree measurement lifts the case analysis
+       on ``scan_en`` in shift, which the new constraints no longer have.
+     - low
+     - The sentence is replaced: each mode is measured with its own
+       constraints.
+     - ``clock_tree.py`` in ``make checks``
+   * - S10
+     - With ``scan_en`` free in shift, sign-off's crossing search in shift
+       finds ``rst_n`` reaching the first synchronizer stage with no
+       ``[[crossing]]`` entry for that mode. A crossings-only sign-off run of
+       release 1.2's layout with the new shift constraints failed so.
+     - low
+     - A reset crossing entry of its own for shift mode, with its reason.
+     - crossings in the release 1.3 sign-off run

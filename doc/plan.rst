@@ -385,15 +385,20 @@ gated registers.
 
 The registers of each gate are split into leaf clusters by repeated halving
 at the median along the longer side of their bounding box, until a cluster
-holds at most 24 clock pins within 40 um of half perimeter. Each cluster gets
-one leaf buffer at its centroid. The bound follows from the leaf's load: 24
-SDFH clock pins of 0.46 fF and about 60 um of M2 and M3 wire at 0.17 fF/um
-give 21 fF. A BUFx12 drives that in 38 ps with a transition of about 32 ps at
-SS from the 40 ps transition of a gate output. That stays under the 45 ps at
-which a leaf is split after the tree, and well under the sign-off limit of
-60 ps at a clock pin at TT. The leaf buffer is sized for equal delay: BUFx4
-up to 6 fF, BUFx8 up to 12 fF, and BUFx12 above, each about 34 to 38 ps at
-its largest load.
+holds at most 20 clock pins within 32 um of half perimeter. Each cluster gets
+one leaf buffer at its centroid. The bound is set by the routed transition of
+the leaf net. Leaf nets run on M2 and M3, whose resistance is about three
+times that of M5, from which the tree stage estimates every clock net. In
+release 1.2 the bound was 24 pins within 40 um, the estimate stayed under
+37 ps at SS, and the routed nets read up to 20 ps more than their estimate.
+Two leaves passed the 50 ps at which the ECO splits a leaf, and the split put
+their registers one level deeper (runs/release_1.2.rst). At 20 pins of
+0.46 fF and about 48 um of wire at 0.17 fF/um a leaf carries 17 fF, which a
+BUFx12 drives in about 36 ps with a transition of about 27 ps at SS in the
+estimate. With the 20 ps that routing added in release 1.2 that stays under
+the ECO's 50 ps, and well under the sign-off limit of 60 ps at a clock pin at
+TT. The leaf buffer is sized for equal delay: BUFx4
+up to 6 fF, BUFx8 up to 12 fF, and BUFx12 above.
 
 A gate drives at most four leaf buffers within 40 um of half perimeter. A
 group in one region that needs more leaves gets another clone of its gate for
@@ -439,13 +444,13 @@ quarter buffer        2 x 20.7 um, up to 86 um to the taps    34    9
 tap buffer            16 gates and 100 um, 52 fF              44    8
 clock gate            up to four leaf buffers and 40 um,      43    5
                       15 fF
-leaf buffer           24 clock pins and 60 um, 21 fF          38    6
-total                                                         285   58
+leaf buffer           20 clock pins and 48 um, 17 fF          36    4
+total                                                         283   56
 ===================== ======================================= ===== ====
 
-The path with the largest load at every stage therefore takes about 343 ps
-at SS, or 360 ps with the 5% late derate that sign-off applies, and about
-385 ps if the trunk and binary levels run on M4. The mean is lower, because
+The path with the largest load at every stage therefore takes about 339 ps
+at SS, or 356 ps with the 5% late derate that sign-off applies, and about
+380 ps if the trunk and binary levels run on M4. The mean is lower, because
 most stages drive less than their largest load, and the budget of 380 ps
 holds for the mean. The delay buffers below come out of the difference. At
 FF the cells are about 0.6 times as fast.
@@ -489,7 +494,7 @@ delay buffers, and there are no dummy loads.
 * A macro whose clock pin arrives more than 15 ps before the mean register
   arrival gets a delay buffer ahead of its gate's clock pin.
 * A leaf whose clock pins see more than 45 ps in the placement estimate is
-  split by 20 um squares. The leaf bound keeps a full leaf at about 35 ps, so
+  split by 20 um squares. The leaf bound keeps a full leaf at about 30 ps, so
   a split marks a leaf that broke the bound.
 
 Wiring
@@ -527,9 +532,8 @@ is 337.0 ps at SS and 218.8 ps at FF, and the flop skew 104.6 ps at SS and
 64.0 ps at FF. The skew is over its budget because the ECO split two leaves
 whose routed transition exceeded 50 ps at SS, which put their registers one
 level deeper.
-In shift mode the case analysis on ``scan_en`` is lifted for this measurement,
-because OpenSTA drops the clock gates' rising arc once ``scan_en`` is 1, where
-the kit's views give that arc no condition. The script also counts the tree's
+Each mode is measured with its own sign-off constraints as they stand. The
+script also counts the tree's
 cells by role: trunk buffers (levels 1 to 6), clock gates, gate-level buffers,
 leaf buffers, dummy loads and delay buffers.
 
@@ -578,15 +582,27 @@ such paths took 463 of the 637 shift paths that needed hold buffers. Each
 chain keeps its flops, its ends and its two halves, and the first stage of
 the reset synchronizer never ends a chain.
 
+The sign-off constraints hold ``scan_en`` low by case analysis in ``func``,
+where it never changes. In ``shift`` it is left free, with the tester's
+budget of 4 ns before and 0 ns after the 10 ns clock edge, as the other
+tester inputs have. The clock then reaches every gated register through its
+gate, as in functional mode, and every ``SE`` pin of a flop, gate and clone
+is a timed endpoint, so the changes of ``scan_en`` into and out of shift are
+checked for setup and hold at SS, TT and FF. So are the scan paths from each
+``scan_in`` through its chain to ``scan_out``, and the functional paths,
+which hold at 10 ns. A capture edge follows the last shift edge by at least
+one 10 ns period, because the tester drives ``scan_en`` against that clock.
+Holding ``scan_en`` at 1 instead would leave the gated registers untimed in a
+plain OpenSTA session, because OpenSTA drops the gates' rising clock arc once
+their test enable is constant 1.
+
 The flow reads its own constraints (``flow.sdc``), which are the functional
 ones with ``scan_en`` left free, so that placement and repair also see the
 shift paths. There ``scan_en`` has a multicycle of 11 for setup, with its
 hold check kept at the launch edge. The reason is that ``scan_en`` changes
 only in the ``shift`` mode, whose 10 ns clock is 11.25 periods of 889 ps.
-The sign-off constraints hold ``scan_en`` high by case analysis in ``shift``
-and low in ``func``, so no sign-off mode times its changes into and out of
-shift. Only the flow's constraints time them, at the multicycle above.
-Neither sign-off constraint file carries the multicycle.
+The sign-off ``shift`` constraints time the same paths at 10 ns without a
+multicycle.
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
@@ -632,6 +648,98 @@ M6 straps, and a mesh on M8 and M9 whose M9 straps are the block's supply
 pins. Static drop is at most 2% on each rail. Sign-off adds 2.0 mW to each
 line macro's Liberty power and 0.3 mW to the grid macro's, and the grid is
 sized for that sum.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later change of function be made in metal only. A typical
+late change in one unit is a register of a few bits with its load enable and
+synchronous reset, and a little decode: per bit a flop, an AND-OR gate as the
+enable's recirculation mux and a NAND or NOR gate for the reset, with
+inverters for the enable and reset polarities, an XOR for a compare, buffers
+for a longer net and delay cells for hold. One cluster holds that change at
+four bits.
+
+=========== ===== ======================================================
+Cell        Count Use
+=========== ===== ======================================================
+SDFHx1      4     register bits, the design's scan flop
+AO22x2      4     enable recirculation, AND-OR logic
+OA22x2      2     OR-AND logic
+NAND2x2     3     reset and decode
+NOR2x2      3     reset and decode
+INVx2       4     enable and reset polarity
+XOR2x2      2     compare, parity
+BUFx2       2     short nets
+BUFx4       1     longer nets, or the spare flops' own leaf buffer
+HB4xp67     2     hold delay, about 30 ps at FF each
+TIEHIx1     1     a constant 1
+TIELOx1     1     a constant 0
+=========== ===== ======================================================
+
+All are LVT, the flavour of the flops and clock buffers, 29 cells and
+4.30 um² a cluster. Their 65 inputs are tied low by five TIELOx1 tie drivers
+of the cluster (at most 16 pins each, 0.22 um²), and their outputs are open.
+Every spare, tie driver and tie net is ``dont_touch``, so repair never sizes,
+buffers or removes them. The spare flops are ``dont_touch`` too, which the
+stock tree builder would refuse, but the tree stage is the project's own and
+never edits them.
+
+The clusters follow the logic along the strip. The strip is divided into the
+eight regions of the clock tree, 41.4 um each. A unit gets clusters in every
+region that holds at least 100 of its registers, one for every 700 of them
+there, rounded to the nearest and at least one. A unit with fewer than 100
+registers in every region gets one cluster. The registers of the unit in the
+region, sorted by x, are split into that many groups of equal count, and each
+group's centroid is the seed of a cluster. The cluster sits at the spot within
+10 um of its seed, outside the macros and their halos, where the global
+placement has the fewest pins in a 5 by 5 um bin. There is no congestion map
+at that stage, and the pin density is its stand-in. A seed among the line
+macros' channels may have no room within 10 um, and its cluster then takes
+the nearest spot with room within 20 um. With the global placement
+of release 1.2 this gives 24 clusters: window 5, gather 5, resampler 4, line
+buffer 3, grid interpolator 2, detail 2, and one each for the configuration,
+input and output units. The line buffer's registers stand in the channels of
+six regions, so it gets clusters in the west group as well as the east, and
+no cluster of a unit lies more than one region from its registers. A change
+may use the cluster of another unit when that is nearer. The count and
+places are measured on each run, and ``scripts/spare_cells.py`` reports the
+distance from every register to its nearest cluster.
+
+``flow/spare_cells.tcl`` inserts the cells by query after global placement,
+before the chains are stitched. The placement stage legalizes them with the
+other cells, and the tree stage then fixes them in place (``FIRM``), so that
+no later placement moves them. Each cell's name gives its unit, cluster and
+type (``spare_gather_2_NAND2x2_1``).
+
+A spare flop's clock, data, scan input and scan enable are tied low in the
+base layers. A change that uses spare flops clocks them from the cluster's
+BUFx4 as their own leaf buffer, driven from the output net of the clock gate
+whose enable already covers every cycle in which the new register loads. The
+flops then sit at the same depth as the gate's other registers, and no
+existing leaf takes more load, because a leaf buffer sized for its own load
+cannot take four more pins and a spur within its transition. The gate's net
+takes one more buffer input and its spur, which delays its other leaves by a
+few picoseconds. A finer enable uses an AO22 as recirculation mux. Hold on
+the new register's data path is met with the HB4 delay cells, and its setup
+and hold are signed off like any other register's.
+
+Spare flops are left out of the scan chains, because their clocks are tied.
+A change may splice a used spare flop into a chain by metal between two flops
+of the same gate: its ``SI`` from the first flop's ``QN``, its ``QN`` to the
+second flop's ``SI``, and its ``SE`` joined to ``scan_en``. The chain is then
+one flop longer. If it is not spliced, its bit is not covered by scan. The
+unused spares are untestable by scan, which costs no coverage of the
+function.
+
+Spares count in every figure of the layout. At 24 clusters they add
+108 um² of cells (0.39% of the core) to the starting utilization, their 96
+flops count as ungated flops and their cells as non-SLVT cells, and they are
+on no chain. ``scripts/spare_cells.py`` reports them on the final layout by
+type and cluster and fails if one is missing, moved from its cluster,
+resized, not ``dont_touch``, or has an input that is not tied. The
+utilization, the share of gated flops, the SLVT share and the chain lengths
+are reported with and without spares.
 
 Timing models
 -------------
@@ -703,6 +811,62 @@ and shapes) and reads the hand-off constraints in a plain OpenSTA session.
 The hand-off constraints name the register nearest the mean clock arrival at
 both corners, from which the port budgets count, where the flow's own
 constraints find it with the sign-off installation's helper.
+
+Metal-only changes
+------------------
+
+A change of function after this release starts from its final layout and
+alters only wiring. The frozen RTL and scripts stay as they are, so that
+``make`` rebuilds that layout. The RTL change is a patch in ``eco/``, which
+``make`` applies to a copy of the RTL and synthesizes with the flow's own
+script, and the registers of both netlists are matched by name. The fan-in
+cones of the changed registers, back to nets that exist in the layout, are
+the patch. They are mapped by function, not gate by gate: ABC maps each cone
+against a Liberty that holds only the spare types, and a script assigns the
+mapped gates to the nearest unused spares, first of the unit's own clusters,
+then of any cluster within 40 um. Before any edit, the script reports how
+much of each cluster the patch uses and where it would reach farther. A cone
+whose inner nets are lost in synthesis is rebuilt from spares, so a change
+that rebuilds a wide decode may not fit one cluster and then takes two.
+
+The edit runs on the start database. The script clears ``dont_touch`` on the
+spares that it uses and on their tie nets, disconnects those inputs from the
+ties, connects the patch, and sets ``dont_touch`` again. No cell moves. The
+new wiring is routed in a scratch session from the DEF, in which every net
+that the patch does not touch is a special net with its shapes held, and a
+touched net keeps its wires and gets only its new branches. Those branches
+are routed on M1 to M4 and spliced into the patched DEF. A change whose
+connection can only be made above M4 is more than a metal change for this
+release. The tree and the other nets therefore keep their wires, and the
+tree is measured again in the variant's checks.
+
+A change may alter M1 to M4 and the vias V1 to V3. Every spare pin is on M1,
+and M2 and M3 carry a connection in both directions between a cluster and the
+cells of its region. M4 adds a second horizontal layer for the longer reach
+along the strip. A touched net that already has wires on M5 or above keeps
+them, since only its new branches are routed. M5 and above, which hold the
+straps, the tree's trunk and most of the clock rule's wiring, stay frozen.
+
+The variant has a sign-off configuration of its own with the same limits, its
+own files and a ``[frozen]`` table against this release's final layout. The
+start database is the final layout that ``make`` builds from this release's
+commit, and the variant's layout is written beside it as a flow variant of its
+own:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/flow/results/asap7/chert_cac/eco/6_final.odb"
+   keep = ["base_layers", "pins", "pin_order", "outline"]
+   layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+   reason = "metal-only change on the spare cells of release 1.3"
+
+``base_layers`` holds every cell, spares and fill included, in the same place
+with the same master, so a used spare is the same cell with new connections.
+``layers`` lists the layers whose wires, vias and fill must be unchanged.
+``files.synth`` is the netlist synthesized from the patched RTL, so equiv
+compares the patched layout with it. The variant's spare check is given the
+list of spares that the patch uses, whose inputs are no longer tied.
 
 RTL freeze
 ----------
