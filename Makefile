@@ -21,9 +21,11 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 # of the stage before it, so an edit reruns the stage and everything after it, while a fresh
 # checkout beside an existing build folder resumes where the build stands.
 stage_hash = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c 1-16)
-SYNTH_HASH := $(call stage_hash,,$(sort $(wildcard rtl/*.sv)) flow/config.mk $(wildcard flow/constraints/*.sdc))
+SYNTH_HASH := $(call stage_hash,,$(sort $(wildcard rtl/*.sv)) flow/config.mk flow/constraints/flow.sdc \
+	flow/constraints/func.sdc)
 FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl)
-PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),flow/scan_stitch.tcl flow/check_place.tcl scripts/check_floorplan.py)
+PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),flow/global_place_hook.tcl flow/spare_cells.tcl flow/spare_mix.txt \
+	flow/scan_stitch.tcl flow/check_place.tcl $(wildcard flow/constraints/*.sdc) scripts/check_floorplan.py)
 CTS_HASH := $(call stage_hash,$(PLACE_HASH),flow/clock_tree.tcl flow/clock_balance.tcl flow/scan_order.tcl)
 ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/pre_grt.tcl)
 FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),flow/final_corners.tcl)
@@ -241,7 +243,7 @@ check-power-bad: eco
 check-tree-bad: eco
 	mkdir -p $(BUILD)/bad/tree
 	printf '%s\n' 'read_db $(ECO)/6_final.odb' \
-		'foreach inst [[ord::get_db_block] getInsts] { if {[string match SDFH* [[$$inst getMaster] getName]]} break }' \
+		'foreach inst [[ord::get_db_block] getInsts] { if {[string match SDFH* [[$$inst getMaster] getName]] && ![string match spare_* [$$inst getName]]} break }' \
 		'[$$inst findITerm CLK] disconnect' \
 		'puts "[$$inst getName]/CLK left open"' \
 		'write_db $(BUILD)/bad/tree/6_final.odb' > $(BUILD)/bad/tree/open_clock.tcl

@@ -27,11 +27,26 @@ foreach sdc [glob flow/constraints/*.sdc] {
 }
 
 # every endpoint is constrained
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
+check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks \
   > $::env(REPORTS_DIR)/3_check_setup.rpt
 if {[file size $::env(REPORTS_DIR)/3_check_setup.rpt] > 0} {
   lappend failures "check_setup reports problems, see $::env(REPORTS_DIR)/3_check_setup.rpt"
 }
+
+# every register is clocked, except spare flops whose clock pin a tie cell holds
+check_setup -verbose -no_clock > $::env(REPORTS_DIR)/3_check_no_clock.rpt
+set stream [open $::env(REPORTS_DIR)/3_check_no_clock.rpt]
+foreach line [split [read $stream] \n] {
+  if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} continue
+  set tied 0
+  if {[regexp {^\s+(spare_\S+)/CLK$} $line -> name] && [set net [[[$block findInst $name] findITerm CLK] getNet]] ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+    }
+  }
+  if {!$tied} { lappend failures "unclocked: [string trim $line]" }
+}
+close $stream
 
 # macros fixed, unrotated, inside the core and apart
 set core [$block getCoreArea]

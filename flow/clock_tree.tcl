@@ -9,6 +9,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# spares keep the places that the placement stage gave them
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
 # The platform estimates clock wires at 51 ohm/um, a figure for the lowest layers. The tree's long
 # nets run on M4 to M7, where M4 and M5 have about 20 ohm/um and M6 and M7 about 12, so the
 # placement estimate takes M5's figures.
@@ -16,8 +21,8 @@ set_wire_rc -clock -layer M5
 
 namespace eval ::clock_tree {
   variable regions 8
-  variable leaf_pins 24
-  variable leaf_span 40.0
+  variable leaf_pins 20
+  variable leaf_span 32.0
   variable tap_pins 16
   variable tap_span 60.0
   variable clone_pins 16

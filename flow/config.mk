@@ -42,7 +42,8 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+# spare cells first, then the scan chains
+export POST_GLOBAL_PLACE_TCL = flow/global_place_hook.tcl
 export SCAN_CHAINS = 8
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 

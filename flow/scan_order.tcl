@@ -108,6 +108,7 @@ for {set chain 0} {[$block findInst "scan_in_buffer_$chain"] ne "NULL"} {incr ch
     lassign [::scan_order::next_flop $net] flop buffers
     lappend unused {*}$buffers
     if {$flop eq ""} break
+    if {[string match spare_* [$flop getName]]} { error "scan_order: spare flop [$flop getName] is on chain $chain" }
     lappend flops $flop
     set net [[$flop findITerm QN] getNet]
   }

@@ -6,9 +6,10 @@ set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
 
+# Spare flops stay off the chains: their clock is tied low, so they could never shift.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
   }
