@@ -35,6 +35,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, taken only by the two-flop synchronizer cac_sync"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "shift leaves scan_en free, so the pin reaches the synchronizer as in func; the tester holds it released while shifting"
+
 # hand-off views, written by make views
 [[rebuilt]]
 committed = "views/chert_cac.lef"

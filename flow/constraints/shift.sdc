@@ -2,9 +2,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan_en is held high in shift mode, which opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 # neighbours abut the strip
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -23,6 +20,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # tester timing at 100 MHz
+# scan_en is left free and timed as a tester input, so that its changes into and out of shift are
+# checked at the SE pin of every flop and clock gate. Held at 1 it would also stop the rising edge
+# at the kit's clock gates in a plain OpenSTA run.
 set_input_delay {*}$outside -max 4000 [get_ports {pi_valid pi_data[*] pi_sof pi_eol pi_eof po_ready scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {pi_valid pi_data[*] pi_sof pi_eol pi_eof po_ready scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 4000 [all_outputs]
