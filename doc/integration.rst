@@ -97,10 +97,17 @@ macro flat. They need no file beyond themselves. The port budgets count from
 the clock arrival at one named register, the register nearest the mean
 arrival over all registers at both corners, and a comment in each file gives
 that register's arrival and the mean at SS and FF. The clock is propagated.
-The shift constraints hold ``scan_en`` at 1. OpenSTA passes no rising edge
-through an ICG cell whose test enable is held at 1, so a plain OpenSTA run of
-the shift constraints leaves the gated registers untimed. ``make readback``
-and the clock tree check lift that case analysis when they time shift.
+The functional constraints hold ``scan_en`` low, and the shift constraints
+leave it free and time it as a tester input (see Scan).
+
+A top that times the macro flat in its own shift mode must leave ``scan_en``
+free as well. The kit's ICG cells time the rising edge from CLK to GCLK only
+in an arc without a condition, and OpenSTA drops that arc once the condition
+of another arc of the cell holds, which a test enable held at 1 makes true. No
+rising edge then passes the gate. In a plain OpenSTA session with the kit's
+Liberty and the release 1.2 shift constraints, which held ``scan_en`` at 1,
+9,832 of the 9,871 flops and all ten macros went unclocked (run record Shift
+mode with scan_en free).
 
 Placement
 ---------
@@ -335,28 +342,35 @@ Chain Flops Inverting
 ===== ===== =============
 
 Shift runs at 100 MHz (10 ns) with ``scan_en`` high, which also opens every
-clock gate. The shift constraints give every input, ``scan_in`` among them, an
-input delay of at most 4,000 ps and at least 0 after the mean clock arrival,
-and every output an output delay of 4,000 ps for setup and 0 for hold, which
-is the tester's timing. In functional operation the top must hold ``scan_en``
-low.
+clock gate. The shift constraints give every input, ``scan_en`` and
+``scan_in`` among them, an input delay of at most 4,000 ps and at least 0
+after the mean clock arrival, and every output an output delay of 4,000 ps
+for setup and 0 for hold, which is the tester's timing. In functional
+operation the top must hold ``scan_en`` low.
 
-Both sign-off modes hold ``scan_en`` constant by case analysis (high in shift,
-low in functional), so neither of them times a change of ``scan_en``, and
-neither carries a multicycle on it. Only the flow's own constraints time it,
-with an input delay of 320 ps after the mean clock arrival and a multicycle of
-11 periods of 889 ps for setup, with its hold check at the launch edge. The
-tree behind ``scan_en`` was built and repaired to that rule. The top must
-therefore change ``scan_en`` within 320 ps after the mean arrival of a rising
-clock edge, and then let at least one full shift period of 10 ns pass before
-the first shift edge. One shift period covers the 11 periods of 889 ps. The
-same rule applies when ``scan_en`` falls before the first edge of functional
-operation. Sign-off does not time a change of ``scan_en``, but the timing
-models carry its arcs, measured on the final layout with no case analysis.
-With a 20 ps transition at ``clk``, ``scan_en`` must arrive 652 ps before the
-rising edge at the ``clk`` pin at SS (427 ps at FF) and hold for 247 ps after
-it (160 ps at FF), so a top that times its shift mode with ``scan_en`` free
-checks the rule above against the macro's own tree.
+The shift constraints hold no value on ``scan_en``, so sign-off times every
+change of ``scan_en`` into and out of shift against the 10 ns clock. Its setup
+and hold are checked at the SE pin of each of the 9,871 scan flops and of each
+of the 360 clock gates (the 142 gates of the RTL and the 218 clones that the
+tree stage made), at SS, TT and FF. The top must therefore change ``scan_en``
+only while the clock runs at the shift period, within 4,000 ps after the mean
+arrival of a rising clock edge, and let a full shift period of 10 ns pass
+before the next rising edge. The same rule applies when ``scan_en`` falls
+before the first edge of functional operation. In the timing-only sign-off run
+of these constraints on the final layout of the release run of commit 71ca735
+(run record Shift mode with scan_en free), the worst slack at an SE pin was
+4,964 ps for setup at SS and 22 ps for hold at FF.
+
+The flow's own constraints time ``scan_en`` too, with an input delay of 320 ps
+after the mean clock arrival and a multicycle of 11 periods of 889 ps for
+setup, with its hold check at the launch edge. The tree behind ``scan_en``
+was built and repaired to that rule, and one shift period covers the 11
+periods of 889 ps. The timing models carry the arcs of ``scan_en``, measured
+on the final layout with no case analysis. With a 20 ps transition at
+``clk``, ``scan_en`` must arrive 652 ps before the rising edge at the ``clk``
+pin at SS (427 ps at FF) and hold for 247 ps after it (160 ps at FF), so a
+top that times its shift mode with the models checks the rule above against
+the macro's own tree.
 
 Power
 -----

@@ -12,14 +12,11 @@ set source flow/constraints/$mode.sdc
 foreach {corner rc} {slow rcmax fast rcmin} {
   read_spef -corner $corner $views/chert_cac_$rc.spef
 }
-# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so in shift
-# the mean would count only the ungated registers. The case analysis on scan_en is lifted while
-# the register is found, and kept in the written file.
 set stream [open $source]
 set text [read $stream]
 close $stream
 set ::clock_tree_built 1
-eval [regsub -all -line {^set_case_analysis 1 \[get_ports scan_en\]$} $text {}]
+eval $text
 
 set chosen [array names ::clock_arrival::chosen clk,*]
 if {[llength $chosen] != 1} { error "views: expected one reference register for clk, found [llength $chosen]" }

@@ -26,8 +26,8 @@ RESET_BOUND = 889
 TOLERANCE = 3.0
 PESSIMISM = 10.0
 
-# Period and port budgets (ps) of each mode, from its constraints. In shift the top times a change
-# of scan_en, so it is free on both sides there, and held low in func as the block holds it.
+# Period and port budgets (ps) of each mode, from its constraints. scan_en is held low in func, and
+# free in shift, on both sides as the block's own constraints have it.
 MODES = {
     "func": {
         "period": 889,
@@ -268,9 +268,6 @@ def block_script(args, corner, mode, pins, clock_slew):
         "set constraints [regsub -all -line {^(set_driving_cell .*)\\[all_inputs\\]$} $constraints "
         "{\\1[all_inputs -no_clocks]}]",
     ]
-    if "scan_en" not in MODES[mode]["held"]:
-        lines.append("set constraints [regsub -all -line {^set_case_analysis \\S+ \\[get_ports scan_en\\]$} "
-                     "$constraints {}]")
     lines += [
         "eval $constraints",
         "set_propagated_clock [all_clocks]",
