@@ -36,7 +36,7 @@ ECO := $(BUILD)/results/asap7/chert_cac/eco
 
 .PHONY: synth floorplan place cts route final eco views readback readback-bad signoff checks checks-bad \
 	ci check-floorplan check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad \
-	check-tree-bad bench-tall bench-bad clean
+	check-tree-bad check-spares-bad bench-tall bench-bad crosstalk clean
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -162,6 +162,11 @@ readback-bad: views
 CHECKS := $(BUILD)/checks
 PARASITICS := build/signoff/chert_cac/parasitics
 
+# the crosstalk bound on the final layout, from sign-off's extraction: an analysis, so a miss at a bound
+# is reported and only a run that could not measure fails
+crosstalk: $(PARASITICS)/SS.spef $(PARASITICS)/FF.spef
+	python3 scripts/crosstalk_bound.py $(ECO)/6_final.odb $(PARASITICS) build/crosstalk
+
 # the project's own checks on the final layout, each figure in $(CHECKS)/NAME.txt
 checks: eco
 	mkdir -p $(CHECKS)
@@ -173,13 +178,14 @@ checks: eco
 	python3 scripts/slvt_share.py $(ECO)/6_final.odb | tee $(CHECKS)/slvt_share.txt
 	python3 scripts/power_ratio.py --odb $(ECO)/6_final.odb | tee $(CHECKS)/power_ratio.txt
 	python3 scripts/clock_tree.py --odb $(ECO)/6_final.odb --parasitics $(PARASITICS) | tee $(CHECKS)/clock_tree.txt
+	python3 scripts/spare_cells.py $(ECO)/6_final.odb $(RESULTS)/spare_cells.tsv | tee $(CHECKS)/spare_cells.txt
 
 # Every run of a check goes on, so that one miss does not hide the others, and the target fails
 # at the end if the sign-off run or any check failed.
 signoff: views
 	status=0; \
 	signoff run signoff/chert_cac.toml --record -j $(THREADS) || status=1; \
-	$(MAKE) -k checks checks-bad readback readback-bad bench-tall bench-bad || status=1; \
+	$(MAKE) -k checks checks-bad readback readback-bad crosstalk bench-tall bench-bad || status=1; \
 	exit $$status
 
 # what every landing must pass, within CI's time
@@ -208,7 +214,8 @@ check-floorplan-bad: place
 		--floorplan $(RESULTS)/2_floorplan.def --placed $(BUILD)/bad/3_3_place_gp.def
 
 # the project's checks, each given a bad input that it must refuse
-checks-bad: check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad check-tree-bad
+checks-bad: check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad check-tree-bad \
+	check-spares-bad
 
 # every cell turned SLVT, and every clock gate's enable left open
 check-shares-bad: place
@@ -250,6 +257,35 @@ check-tree-bad: eco
 	openroad -no_init -no_splash -exit -threads 1 $(BUILD)/bad/tree/open_clock.tcl
 	python3 scripts/clock_tree.py --odb $(BUILD)/bad/tree/6_final.odb --parasitics $(PARASITICS) \
 		--work $(BUILD)/bad/tree/work; test $$? -eq 1
+
+# The final database with one spare moved by 20 um, one resized, one input of a third left open and a
+# fourth deleted, from the manifest too. The check must refuse it (exit 1) and name all four.
+SPARES_BAD := $(BUILD)/bad/spares
+
+check-spares-bad: eco
+	rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
+	printf '%s\n' 'read_db $(ECO)/6_final.odb' 'set block [ord::get_db_block]' \
+		'proc release {inst} { $$inst setDoNotTouch 0; foreach iterm [$$inst getITerms] { if {[$$iterm getNet] ne "NULL"} { [$$iterm getNet] setDoNotTouch 0 } } }' \
+		'set moved [$$block findInst spare_gather_1_XOR2x2_1]' 'release $$moved' \
+		'lassign [$$moved getLocation] x y' '$$moved setLocation [expr {$$x + 20 * [$$block getDbUnitsPerMicron]}] $$y' \
+		'set resized [$$block findInst spare_detail_1_INVx2_2]' 'release $$resized' \
+		'$$resized swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_L]' \
+		'set opened [$$block findInst spare_resample_2_NAND2x2_1]' 'release $$opened' '[$$opened findITerm A] disconnect' \
+		'set deleted [$$block findInst spare_input_unit_1_OA22x2_2]' 'release $$deleted' 'odb::dbInst_destroy $$deleted' \
+		'foreach inst [list $$moved $$resized $$opened] { $$inst setDoNotTouch 1 }' \
+		'foreach net [$$block getNets] { if {[string match spare_*_tie_*_net [$$net getName]]} { $$net setDoNotTouch 1 } }' \
+		'write_db $(SPARES_BAD)/6_final.odb' > $(SPARES_BAD)/edit.tcl
+	openroad -no_init -no_splash -exit -threads 1 $(SPARES_BAD)/edit.tcl
+	grep -v '^spare_input_unit_1_OA22x2_2\b' $(RESULTS)/spare_cells.tsv > $(SPARES_BAD)/spare_cells.tsv
+	cp $(RESULTS)/spare_clusters.tsv $(SPARES_BAD)/
+	test $$(diff $(RESULTS)/spare_cells.tsv $(SPARES_BAD)/spare_cells.tsv | grep -c '^<') -eq 1
+	python3 scripts/spare_cells.py $(SPARES_BAD)/6_final.odb $(SPARES_BAD)/spare_cells.tsv \
+		--placed $(RESULTS)/3_3_place_gp.odb --work $(SPARES_BAD)/work \
+		> $(SPARES_BAD)/report.txt; test $$? -eq 1
+	grep 'MISS spare_gather_1_XOR2x2_1 is moved 20.00 um' $(SPARES_BAD)/report.txt
+	grep 'MISS spare_detail_1_INVx2_2 is resized' $(SPARES_BAD)/report.txt
+	grep 'MISS spare_resample_2_NAND2x2_1/A is open' $(SPARES_BAD)/report.txt
+	grep 'MISS spare_input_unit_1_OA22x2_2 is missing from the manifest and from the layout' $(SPARES_BAD)/report.txt
 
 # The tall test's frame of 2320 lines takes 1.19 million cycles, about twice the eleven sign-off
 # runs together, so it stays out of the sign-off runs, which the gate-level and mutant checks

@@ -24,6 +24,8 @@ GRID_MACRO = "fakeram7_256x32"
 DEF_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
                     "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 PASS_THROUGH = re.compile(r"^(BUF|HB\d)")
+SPARE_PREFIX = "spare_"
+SCAN_FLOP_INPUTS = ("CLK", "D", "SI", "SE")
 
 
 def read_settings(path):
@@ -136,8 +138,13 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units**2
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
                for c in floorplan["components"].values() if not c["master"].startswith("TAPCELL"))
-    utilization = used / core_area
-    print(f"check floorplan: utilization at the floorplan {utilization:.3f}, core {core_area:.0f} um2")
+    # Spare cells come in after global placement, so their area is taken from the placed design, and
+    # the target holds with them.
+    spare_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
+                     for name, c in placed["components"].items() if name.startswith(SPARE_PREFIX))
+    utilization = (used + spare_area) / core_area
+    print(f"check floorplan: utilization at the floorplan {utilization:.3f} with spares ({spare_area:.1f} um2), "
+          f"{used / core_area:.3f} without, core {core_area:.0f} um2")
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         misses.append(f"utilization at the floorplan is {utilization:.3f}, the target is {UTILIZATION}")
     die = placed["die"]
@@ -212,6 +219,14 @@ def main():
             drivers[(inst, pin)] = net
     flops = {name for name, c in cells.items() if re.match(r"(SDF|DFF)", c["master"])}
 
+    # spare flops, every input on a tie cell, stay off the chains
+    tied = {(inst, pin) for net, connections in placed["nets"]
+            if any(inst != "PIN" and cells[inst]["master"].startswith("TIE") for inst, _ in connections)
+            for inst, pin in connections}
+    spare_flops = {name for name in flops if name.startswith(SPARE_PREFIX)
+                   and all((name, pin) in tied for pin in SCAN_FLOP_INPUTS)}
+    flops -= spare_flops
+
     def next_in_chain(net):
         found = []
         for inst, pin in loads.get(net, []):
@@ -261,7 +276,8 @@ def main():
             last = item
             net = drivers[(item, "QN")]
         lengths.append(length)
-    print(f"check floorplan: scan chains of {', '.join(str(n) for n in lengths)} flops, {len(flops)} flops in all")
+    print(f"check floorplan: scan chains of {', '.join(str(n) for n in lengths)} flops, {len(flops)} flops "
+          f"without spares, {len(flops) + len(spare_flops)} with the {len(spare_flops)} tied spare flops")
     if flops - on_chain:
         misses.append(f"{len(flops - on_chain)} flops are on no scan chain, for example {sorted(flops - on_chain)[0]}")
     if lengths and max(lengths) - min(lengths) > 2:

@@ -10,6 +10,7 @@ TARGET = 0.90
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 GATE = re.compile(r"^ICG")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|CKINV|INV|assign$)")
+SPARE_PREFIX = "spare_"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
@@ -52,7 +53,15 @@ def main():
         print(f"clock gate share: {error}")
         return 1
 
-    flops = [name for name, (master, _) in netlist.cells.items() if FLOP.match(master)]
+    # spare flops, whose clock is tied, count as ungated flops
+    flops = []
+    spares = []
+    for name, (master, _) in netlist.cells.items():
+        if FLOP.match(master):
+            driver = netlist.drivers.get(netlist.net(name, "CLK"))
+            tied = (name.startswith(SPARE_PREFIX) and driver is not None and driver[0] != "port"
+                    and netlist.master(driver[0]).startswith("TIE"))
+            (spares if tied else flops).append(name)
     gated = 0
     ungated = []
     foreign = {}
@@ -68,15 +77,20 @@ def main():
         print(f"clock gate share: {arguments.design} holds no flops")
         return 1
 
-    share = gated / len(flops)
+    share = gated / (len(flops) + len(spares))
+    without_spares = gated / len(flops)
     gates = sum(1 for master, _ in netlist.cells.values() if GATE.match(master))
     print(f"clock gate share: {len(flops)} flops, {gates} clock gates, {gated} flops gated, "
           f"{len(ungated)} clocked straight from {arguments.clock}"
           + (f", for example {ungated[0]}" if ungated else ""))
+    print(f"clock gate share: {len(spares)} spare flops with a tied clock count as ungated, "
+          f"{share:.4f} with spares and {without_spares:.4f} without")
     for source, clocked in foreign.items():
         print(f"clock gate share: MISS {len(clocked)} flops are clocked from {source}, not from {arguments.clock}, "
               f"for example {clocked[0]}")
     print(f"FIGURE clock_gate_share {share:.4f}")
+    print(f"FIGURE clock_gate_share_without_spares {without_spares:.4f}")
+    print(f"FIGURE spare_flops {len(spares)}")
     if foreign or share < TARGET:
         print(f"clock gate share: MISS the target is at least {TARGET:.2f}")
         return 1

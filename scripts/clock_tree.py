@@ -41,11 +41,6 @@ set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC)
 set_propagated_clock [all_clocks]
 
-# The kit's clock gates time the CLK to GCLK rise only in an arc without a condition, which OpenSTA
-# drops wherever scan_en=1 makes the conditional fall arc true. The case on scan_en is lifted in
-# shift mode, so the rise passes the gates that scan_en holds open there.
-if {$::env(TREE_MODE) eq "shift"} { unset_case_analysis [get_ports scan_en] }
-
 # the path iterators below read arrivals without updating them, so a report updates timing first
 report_worst_slack -max -digits 1
 
@@ -86,14 +81,34 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[clocks_pin $pin]} { lappend sinks macro $pin }
   }
 }
+# spare flops, whose clock pin a tie cell holds, are no sinks
+proc tied_clock {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {![string match spare_* $name] || $inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} { return 0 }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+set spares {}
 foreach pin [all_registers -clock_pins] {
-  if {[get_full_name [$pin instance]] ni $blocks} { lappend sinks flop $pin }
+  set name [get_full_name [$pin instance]]
+  if {$name in $blocks} continue
+  if {[tied_clock $name]} {
+    lappend spares $name
+  } else {
+    lappend sinks flop $pin
+  }
 }
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"] {
   lappend sinks gate $pin
 }
 puts "MACROS [llength $blocks]"
 puts "SINKS [expr {[llength $sinks] / 2}]"
+puts "SPARES [llength $spares]"
+foreach name $spares { puts "SPARE $name" }
 
 # cells of the tree, walked from the clock port down to the registers and macros
 set block [ord::get_db_block]
@@ -162,14 +177,18 @@ def run_openroad(script, log, environment):
 
 
 def measure(odb, spef, sdc, mode, library_files, clock, log):
-    output = run_openroad(TREE_TCL, log, {"TREE_ODB": odb, "TREE_SPEF": spef, "TREE_SDC": sdc, "TREE_MODE": mode,
+    output = run_openroad(TREE_TCL, log, {"TREE_ODB": odb, "TREE_SPEF": spef, "TREE_SDC": sdc,
                                           "TREE_LIBS": " ".join(library_files), "TREE_CLOCK": clock})
     lines = output.splitlines()
     declared = [int(line.split()[1]) for line in lines if re.match(r"^SINKS \d+$", line)]
     macros = [int(line.split()[1]) for line in lines if re.match(r"^MACROS \d+$", line)]
     port = [line.split()[1] for line in lines if re.match(rf"^PORT ({NUMBER}|none)$", line)]
-    if len(declared) != 1 or len(macros) != 1 or len(port) != 1 or "END" not in lines:
+    spare_count = [int(line.split()[1]) for line in lines if re.match(r"^SPARES \d+$", line)]
+    spares = [line.split()[1] for line in lines if re.match(r"^SPARE \S+$", line)]
+    if len(declared) != 1 or len(macros) != 1 or len(port) != 1 or len(spare_count) != 1 or "END" not in lines:
         raise MeasureError(f"the sink listing in {log} is incomplete")
+    if len(spares) != spare_count[0]:
+        raise MeasureError(f"{log} declares {spare_count[0]} spare flops and lists {len(spares)}")
     if port[0] == "none":
         raise MeasureError(f"no rise of {clock} arrives at its own port, see {log}")
     sinks = []
@@ -188,7 +207,7 @@ def measure(odb, spef, sdc, mode, library_files, clock, log):
     if len(hold) != 1:
         raise MeasureError(f"the hold buffer count in {log} is missing")
     return {"port": float(port[0]), "macros": macros[0], "sinks": sinks, "warnings": warnings, "cells": cells,
-            "hold": hold[0]}
+            "hold": hold[0], "spares": spares}
 
 
 def roles(cells):
@@ -215,6 +234,8 @@ def summarize(view, session):
     flops = [arrival for kind, arrival, _ in sinks if kind == "flop" and arrival is not None]
     figures = {f"{view}_sinks_{kind}": counts[kind] for kind in KINDS}
     figures[f"{view}_sinks"] = len(sinks)
+    figures[f"{view}_spare_flops_tied_clock"] = len(session["spares"])
+    figures[f"{view}_registers_with_spares"] = counts["flop"] + len(session["spares"])
     figures[f"{view}_port_arrival_ps"] = f"{session['port']:.1f}"
     if timed:
         figures[f"{view}_insertion_min_ps"] = f"{timed[0][0]:.1f}"
@@ -281,6 +302,9 @@ def main():
             lines.append(f"{view}: {session['warnings']} warnings, see {os.path.join(work, view + '.log')}")
         if counts[view]["macro"] != session["macros"]:
             failures.append(f"{view}: {counts[view]['macro']} macro clock pins for {session['macros']} macros")
+    if len({len(session["spares"]) for session in sessions.values()}) != 1:
+        failures.append("the spare flop counts differ between views: " +
+                        ", ".join(f"{view} {len(session['spares'])}" for view, session in sessions.items()))
     if len({tuple(count.values()) for count in counts.values()}) != 1:
         failures.append("the sink counts differ between views: " +
                         ", ".join(f"{view} {count}" for view, count in counts.items()))
@@ -301,7 +325,8 @@ def main():
     lines.extend(failures)
     totals = sorted({sum(count.values()) for count in counts.values()})
     lines.append(f"clock tree: {'FAIL' if failures else 'pass'}, "
-                 f"{' to '.join(str(total) for total in totals)} sinks in each of {len(sessions)} views")
+                 f"{' to '.join(str(total) for total in totals)} sinks in each of {len(sessions)} views, "
+                 f"and {len(first['spares'])} spare flops with a tied clock counted apart")
     print("\n".join(lines))
     with open(report, "w") as stream:
         stream.write("\n".join(lines) + "\n")

@@ -14,6 +14,8 @@ FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|CKINV|INV|assign$)")
 INVERTER = re.compile(r"^(CKINV|INV)")
+SPARE_PREFIX = "spare_"
+SPARE_INPUTS = ("CLK", "D", "SI", "SE")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
@@ -64,10 +66,23 @@ def trace(netlist):
             net = netlist.net(item, "QN")
         chains.append((length, inversions % 2))
     flops = {name for name, (master, _) in netlist.cells.items() if FLOP.match(master)}
+    spares = {name for name in flops - on_chain if is_spare(netlist, name)}
+    flops -= spares
     if flops - on_chain:
         misses.append(f"{len(flops - on_chain)} of {len(flops)} flops are on no chain, "
                       f"for example {sorted(flops - on_chain)[0]}")
-    return chains, misses
+    return chains, misses, len(flops), len(spares)
+
+
+def is_spare(netlist, name):
+    """A spare flop: named as one, with every input on a tie cell."""
+    if not name.startswith(SPARE_PREFIX):
+        return False
+    for pin in SPARE_INPUTS:
+        driver = netlist.drivers.get(netlist.net(name, pin))
+        if driver is None or driver[0] == "port" or not netlist.master(driver[0]).startswith("TIE"):
+            return False
+    return True
 
 
 def simulate(netlist_path, chains, work):
@@ -125,8 +140,12 @@ def main():
         print(f"scan shift: {error}")
         return 1
 
-    chains, misses = trace(netlist)
+    chains, misses, flops, spares = trace(netlist)
+    print(f"scan shift: {flops} flops without spares, {flops + spares} with the {spares} tied spare flops, "
+          f"which stay off the chains")
     print(f"FIGURE scan_chain_lengths {','.join(str(length) for length, _ in chains)}")
+    print(f"FIGURE scan_flops {flops}")
+    print(f"FIGURE spare_flops {spares}")
     for miss in misses:
         print(f"scan shift: MISS {miss}")
     if misses:
