@@ -36,7 +36,7 @@ ECO := $(BUILD)/results/asap7/chert_cac/eco
 
 .PHONY: synth floorplan place cts route final eco views readback readback-bad signoff checks checks-bad \
 	ci check-floorplan check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad \
-	check-tree-bad check-spares-bad bench-tall bench-bad crosstalk clean
+	check-tree-bad check-spares-bad check-rule check-rule-bad bench-tall bench-bad crosstalk clean
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -179,6 +179,7 @@ checks: eco
 	python3 scripts/power_ratio.py --odb $(ECO)/6_final.odb | tee $(CHECKS)/power_ratio.txt
 	python3 scripts/clock_tree.py --odb $(ECO)/6_final.odb --parasitics $(PARASITICS) | tee $(CHECKS)/clock_tree.txt
 	python3 scripts/spare_cells.py $(ECO)/6_final.odb $(RESULTS)/spare_cells.tsv | tee $(CHECKS)/spare_cells.txt
+	python3 scripts/check_clock_rule.py $(ECO)/6_final.odb | tee $(CHECKS)/clock_rule.txt
 
 # Every run of a check goes on, so that one miss does not hide the others, and the target fails
 # at the end if the sign-off run or any check failed.
@@ -215,7 +216,7 @@ check-floorplan-bad: place
 
 # the project's checks, each given a bad input that it must refuse
 checks-bad: check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad check-tree-bad \
-	check-spares-bad
+	check-spares-bad check-rule-bad
 
 # every cell turned SLVT, and every clock gate's enable left open
 check-shares-bad: place
@@ -286,6 +287,44 @@ check-spares-bad: eco
 	grep 'MISS spare_detail_1_INVx2_2 is resized' $(SPARES_BAD)/report.txt
 	grep 'MISS spare_resample_2_NAND2x2_1/A is open' $(SPARES_BAD)/report.txt
 	grep 'MISS spare_input_unit_1_OA22x2_2 is missing from the manifest and from the layout' $(SPARES_BAD)/report.txt
+
+# The clock nets' non-default rule on the final layout. Sign-off's routing check holds these nets
+# to the LEF spacing only.
+check-rule: eco
+	mkdir -p $(CHECKS)
+	python3 scripts/check_clock_rule.py $(ECO)/6_final.odb | tee $(CHECKS)/clock_rule.txt
+
+# another net's M3 wire one track beside clock_centre_net, at the LEF spacing, which the check must
+# refuse and name (exit 1, where 2 means that nothing could be measured)
+check-rule-bad: eco
+	rm -rf $(BUILD)/bad/rule && mkdir -p $(BUILD)/bad/rule
+	printf '%s\n' 'read_db $(ECO)/6_final.odb' \
+		'set block [ord::get_db_block]' \
+		'set layer [[ord::get_db_tech] findLayer M3]' \
+		'set paths [odb::dbWirePathItr]' \
+		'$$paths begin [[$$block findNet clock_centre_net] getWire]' \
+		'set path [odb::dbWirePath]' \
+		'set shape [odb::dbWirePathShape]' \
+		'set found 0' \
+		'while {!$$found && [$$paths getNextPath $$path]} {' \
+		'  while {[$$paths getNextShape $$shape]} {' \
+		'    set box [$$shape cget -shape]' \
+		'    if {![$$box isVia] && [[$$box getTechLayer] getName] eq "M3" && [$$box getDY] >= 200} { set found 1; break }' \
+		'  }' \
+		'}' \
+		'if {!$$found} { error "no M3 segment on clock_centre_net" }' \
+		'set x [expr {([$$box xMin] + [$$box xMax]) / 2 + [$$layer getPitch]}]' \
+		'set wire [odb::dbWire_create [odb::dbNet_create $$block rule_check_intruder]]' \
+		'set encoder [odb::dbWireEncoder]' \
+		'$$encoder begin $$wire' \
+		'$$encoder newPath $$layer ROUTED' \
+		'$$encoder addPoint $$x [expr {[$$box yMin] + 50}]' \
+		'$$encoder addPoint $$x [expr {[$$box yMax] - 50}]' \
+		'$$encoder end' \
+		'write_db $(BUILD)/bad/rule/6_final.odb' > $(BUILD)/bad/rule/intruder.tcl
+	openroad -no_init -no_splash -exit -threads 1 $(BUILD)/bad/rule/intruder.tcl
+	python3 scripts/check_clock_rule.py $(BUILD)/bad/rule/6_final.odb > $(BUILD)/bad/rule/check.txt; test $$? -eq 1
+	grep 'clock_centre_net (wire) to rule_check_intruder wire at .* 0.018 um, side' $(BUILD)/bad/rule/check.txt
 
 # The tall test's frame of 2320 lines takes 1.19 million cycles, about twice the eleven sign-off
 # runs together, so it stays out of the sign-off runs, which the gate-level and mutant checks

@@ -509,12 +509,21 @@ and M2 rails after the ECO's reroute. The leaf nets keep the LEF's rules. The
 ECO keeps the rule on the same nets, because the rule belongs to the net and
 the ECO reroutes only from the global route's guides. Sign-off times every
 clock net with the coupling capacitance of its extracted neighbours counted
-as load. Crosstalk delay and noise are not analysed by any check of this
-flow. On the final layout of release 1.2 the rule holds on M4 to M7. On M3,
-where the nets drop to the gates' clock pins, 32 places lie at the LEF
-spacing of another net (runs/release_1.2.rst). Why the detailed router gave
-way there was not traced. No check of the flow holds the rule, and
-sign-off's routing check holds rule nets to the LEF spacing.
+as load. ``scripts/check_clock_rule.py`` measures every net that carries the
+rule on the final layout, layer by layer, edge to edge from the net's own
+wires, patches and via pads to every shape of another net, rail, pin or
+obstruction, and fails on any place closer than the rule (``make checks``).
+Sign-off's routing check holds rule nets to the LEF spacing only, so this
+check is the one that holds the rule. On the final layout of release 1.2 it
+found no place closer than the rule on M1 to M7. The 32 places on M3 that
+the release 1.2 record gave came from a one-off measurement whose pattern
+took six wrong nets for rule nets, and are withdrawn.
+
+Crosstalk is not analysed by any tool here, so it is bounded
+(``make crosstalk``). Setup at SS is timed with every coupling capacitance
+counted twice and hold at FF with none, both modes, from sign-off's
+extraction. The bounds and the nets that dominate them are in the release
+record.
 
 Hold is repaired at FF with a 10 ps margin after the tree and again at global
 routing, and the ECO repairs what is left with the parasitics extracted from
