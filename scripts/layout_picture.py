@@ -21,6 +21,7 @@ UNITS = [
 OTHER_COLOUR = "#c8c8c8"
 MACRO_COLOUR = "#505050"
 CLOCK_COLOUR = "#000000"
+SPARE_COLOUR = "#ff00ff"
 DIE_COLOUR = "#000000"
 
 parser = argparse.ArgumentParser()
@@ -58,8 +59,10 @@ other_layer = layout.layer(100, 0)
 macro_layer = layout.layer(101, 0)
 die_layer = layout.layer(102, 0)
 clock_layer = layout.layer(103, 0)
+spare_layer = layout.layer(104, 0)
 
 counts = {}
+clusters = {}
 for name, master, x, y, orientation in placement.findall(components):
     if master not in sizes:
         continue
@@ -68,7 +71,12 @@ for name, master, x, y, orientation in placement.findall(components):
         width, height = height, width
     left = int(x) / units_per_micron
     bottom = int(y) / units_per_micron
-    if master.startswith("fakeram"):
+    spare = re.match(r"spare_(.+_\d+)_", name)
+    if spare:
+        box = db.DBox(left, bottom, left + width, bottom + height)
+        clusters[spare.group(1)] = clusters.get(spare.group(1), db.DBox()) + box
+        layer = spare_layer
+    elif master.startswith("fakeram"):
         layer = macro_layer
     elif name.startswith("clock_") or master.startswith("ICG"):
         layer = clock_layer
@@ -77,6 +85,12 @@ for name, master, x, y, orientation in placement.findall(components):
         layer = layers.get(unit, other_layer)
     counts[layer] = counts.get(layer, 0) + 1
     top.shapes(layer).insert(db.DBox(left, bottom, left + width, bottom + height))
+
+# spare clusters framed, since each is only a few microns wide
+for box in clusters.values():
+    frame = box.enlarged(1.5, 1.5)
+    top.shapes(spare_layer).insert(db.DPath([frame.p1, db.DPoint(frame.right, frame.bottom), frame.p2,
+                                             db.DPoint(frame.left, frame.top), frame.p1], 0.8))
 
 die_box = db.DBox(die[0], die[1], die[2], die[3])
 top.shapes(die_layer).insert(db.DPath([die_box.p1, db.DPoint(die_box.right, die_box.bottom), die_box.p2,
@@ -93,8 +107,8 @@ index = view.load_layout(shapes_file, True)
 view.clear_layers()
 styles = [(layers[name], colour) for name, colour in UNITS]
 styles += [(other_layer, OTHER_COLOUR), (clock_layer, CLOCK_COLOUR), (macro_layer, MACRO_COLOUR),
-           (die_layer, DIE_COLOUR)]
-for layer, colour in [(other_layer, OTHER_COLOUR)] + styles[:-4] + styles[-3:]:
+           (die_layer, DIE_COLOUR), (spare_layer, SPARE_COLOUR)]
+for layer, colour in [(other_layer, OTHER_COLOUR)] + styles[:-5] + styles[-4:]:
     node = lay.LayerPropertiesNode()
     info = layout.get_info(layer)
     node.source = f"{info.layer}/{info.datatype}@{index + 1}"
@@ -107,4 +121,5 @@ view.zoom_box(die_box.enlarged(2.0, 2.0))
 
 height = max(1, int(arguments.width * (die_box.height() + 4.0) / (die_box.width() + 4.0)))
 view.save_image(arguments.picture, arguments.width, height)
+print(f"{len(clusters)} spare clusters drawn")
 print(f"wrote {arguments.picture}: {arguments.width} x {height}, die {die_box.width():.1f} x {die_box.height():.1f} um")
