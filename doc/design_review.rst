@@ -314,7 +314,8 @@ changes through them.
      - medium
      - Clusters are placed region by region: a unit gets clusters in every
        region that holds at least 100 of its registers. A change may use
-       another unit's cluster within 40 um.
+       the nearest cluster of another unit. On the final layout of release
+       1.3 every register lies within 47.4 um of a cluster.
      - ``spare_cells.py`` (clusters by unit and region, distance from every
        register to its nearest cluster) on the final layout
    * - S4

@@ -709,9 +709,8 @@ the nearest spot with room within 20 um. With the global placement
 of release 1.2 this gives 24 clusters: window 5, gather 5, resampler 4, line
 buffer 3, grid interpolator 2, detail 2, and one each for the configuration,
 input and output units. The line buffer's registers stand in the channels of
-six regions, so it gets clusters in the west group as well as the east, and
-no cluster of a unit lies more than one region from its registers. A change
-may use the cluster of another unit when that is nearer. The count and
+six regions, so it gets clusters in the west group as well as the east. A
+change may use the cluster of another unit when that is nearer. The count and
 places are measured on each run, and ``scripts/spare_cells.py`` reports the
 distance from every register to its nearest cluster.
 
@@ -833,7 +832,9 @@ cones of the changed registers, back to nets that exist in the layout, are
 the patch. They are mapped by function, not gate by gate: ABC maps each cone
 against a Liberty that holds only the spare types, and a script assigns the
 mapped gates to the nearest unused spares, first of the unit's own clusters,
-then of any cluster within 40 um. Before any edit, the script reports how
+then of the nearest cluster of any unit. On the final layout of release 1.3
+every register lies within 47.4 um of a cluster and within 90.6 um of one of
+its own unit. Before any edit, the script reports how
 much of each cluster the patch uses and where it would reach farther. A cone
 whose inner nets are lost in synthesis is rebuilt from spares, so a change
 that rebuilds a wide decode may not fit one cluster and then takes two.

@@ -138,6 +138,18 @@ foreach inst [$block getInsts] {
 }
 puts "HOLD $hold"
 
+# worst transition at the clock pins of each leaf, ECO splits included
+foreach name [dict keys $seen] {
+  if {![string match clock_leaf_* $name] && ![string match clock_split_* $name]} continue
+  set worst 0.0
+  foreach iterm [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins [$iterm getName /]] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  puts "LEAF $name $worst"
+}
+
 puts "PORT [latest_rise [sta::get_port_pin [get_ports $::env(TREE_CLOCK)]]]"
 foreach {kind pin} $sinks {
   puts "SINK $kind [latest_rise $pin] [get_full_name $pin]"
@@ -206,8 +218,17 @@ def measure(odb, spef, sdc, mode, library_files, clock, log):
     hold = [int(line.split()[1]) for line in lines if re.match(r"^HOLD \d+$", line)]
     if len(hold) != 1:
         raise MeasureError(f"the hold buffer count in {log} is missing")
+    leaves = []
+    for line in lines:
+        if line.startswith("LEAF "):
+            found = re.match(rf"^LEAF (\S+) ({NUMBER})$", line)
+            if not found:
+                raise MeasureError(f"cannot read the line '{line}' in {log}")
+            leaves.append((float(found.group(2)), found.group(1)))
+    if not leaves:
+        raise MeasureError(f"no leaf transition in {log}")
     return {"port": float(port[0]), "macros": macros[0], "sinks": sinks, "warnings": warnings, "cells": cells,
-            "hold": hold[0], "spares": spares}
+            "hold": hold[0], "spares": spares, "leaves": sorted(leaves)}
 
 
 def roles(cells):
@@ -246,6 +267,11 @@ def summarize(view, session):
         figures[f"{view}_slowest_sink"] = timed[-1][1]
     if flops:
         figures[f"{view}_flop_skew_ps"] = f"{max(flops) - min(flops):.1f}"
+    leaves = session["leaves"]
+    figures[f"{view}_leaf_transition_max_ps"] = f"{leaves[-1][0]:.1f}"
+    figures[f"{view}_leaf_transition_mean_ps"] = f"{statistics.fmean(slew for slew, _ in leaves):.1f}"
+    figures[f"{view}_leaves_over_50ps"] = sum(1 for slew, _ in leaves if slew > 50.0)
+    figures[f"{view}_slowest_leaf"] = leaves[-1][1]
     return counts, figures
 
 
