@@ -36,7 +36,7 @@ ECO := $(BUILD)/results/asap7/chert_cac/eco
 
 .PHONY: synth floorplan place cts route final eco views readback readback-bad signoff checks checks-bad \
 	ci check-floorplan check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad \
-	check-tree-bad check-spares-bad check-rule check-rule-bad bench-tall bench-bad crosstalk clean
+	check-tree-bad check-spares-bad check-rule check-rule-bad check-shift-paths-bad bench-tall bench-bad crosstalk clean
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -180,6 +180,7 @@ checks: eco
 	python3 scripts/clock_tree.py --odb $(ECO)/6_final.odb --parasitics $(PARASITICS) | tee $(CHECKS)/clock_tree.txt
 	python3 scripts/spare_cells.py $(ECO)/6_final.odb $(RESULTS)/spare_cells.tsv | tee $(CHECKS)/spare_cells.txt
 	python3 scripts/check_clock_rule.py $(ECO)/6_final.odb | tee $(CHECKS)/clock_rule.txt
+	python3 scripts/shift_paths.py --netlist $(ECO)/6_final.v --work $(CHECKS)/shift_paths | tee $(CHECKS)/shift_paths.txt
 
 # Every run of a check goes on, so that one miss does not hide the others, and the target fails
 # at the end if the sign-off run or any check failed.
@@ -216,7 +217,7 @@ check-floorplan-bad: place
 
 # the project's checks, each given a bad input that it must refuse
 checks-bad: check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad check-tree-bad \
-	check-spares-bad check-rule-bad
+	check-spares-bad check-rule-bad check-shift-paths-bad
 
 # every cell turned SLVT, and every clock gate's enable left open
 check-shares-bad: place
@@ -325,6 +326,20 @@ check-rule-bad: eco
 	openroad -no_init -no_splash -exit -threads 1 $(BUILD)/bad/rule/intruder.tcl
 	python3 scripts/check_clock_rule.py $(BUILD)/bad/rule/6_final.odb > $(BUILD)/bad/rule/check.txt; test $$? -eq 1
 	grep 'clock_centre_net (wire) to rule_check_intruder wire at .* 0.018 um, side' $(BUILD)/bad/rule/check.txt
+
+# sign-off's shift facts at FF with the hold check of one scan link taken out, which the report must
+# refuse (exit 1, where 2 means that nothing could be read)
+SHIFT_BAD := $(BUILD)/bad/shift_paths
+
+check-shift-paths-bad: eco
+	rm -rf $(SHIFT_BAD) && mkdir -p $(SHIFT_BAD)
+	cp -r build/signoff/chert_cac/timing $(SHIFT_BAD)/
+	awk -F'\t' '$$1 == "slack" && $$2 == "min" && $$6 ~ /\/SI$$/ && !cut { cut = 1; print $$6 > "$(SHIFT_BAD)/cut.txt"; next } \
+		{ print }' build/signoff/chert_cac/timing/shift/FF/sta.tsv > $(SHIFT_BAD)/timing/shift/FF/sta.tsv
+	test -s $(SHIFT_BAD)/cut.txt
+	python3 scripts/shift_paths.py --signoff $(SHIFT_BAD) --netlist $(ECO)/6_final.v --work $(SHIFT_BAD)/work \
+		> $(SHIFT_BAD)/report.txt; test $$? -eq 1
+	grep "MISS .*$$(sed 's/[][$$.]/\\&/g' $(SHIFT_BAD)/cut.txt) has no hold check at FF in shift" $(SHIFT_BAD)/report.txt
 
 # The tall test's frame of 2320 lines takes 1.19 million cycles, about twice the eleven sign-off
 # runs together, so it stays out of the sign-off runs, which the gate-level and mutant checks
