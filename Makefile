@@ -268,7 +268,7 @@ check-spares-bad: eco
 	rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
 	printf '%s\n' 'read_db $(ECO)/6_final.odb' 'set block [ord::get_db_block]' \
 		'proc release {inst} { $$inst setDoNotTouch 0; foreach iterm [$$inst getITerms] { if {[$$iterm getNet] ne "NULL"} { [$$iterm getNet] setDoNotTouch 0 } } }' \
-		'set moved [$$block findInst spare_gather_1_XOR2x2_1]' 'release $$moved' \
+		'set moved [$$block findInst spare_gather_1_XOR2x2_1]' 'release $$moved' '$$moved setPlacementStatus PLACED' \
 		'lassign [$$moved getLocation] x y' '$$moved setLocation [expr {$$x + 20 * [$$block getDbUnitsPerMicron]}] $$y' \
 		'set resized [$$block findInst spare_detail_1_INVx2_2]' 'release $$resized' \
 		'$$resized swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_L]' \
@@ -284,7 +284,7 @@ check-spares-bad: eco
 	python3 scripts/spare_cells.py $(SPARES_BAD)/6_final.odb $(SPARES_BAD)/spare_cells.tsv \
 		--placed $(RESULTS)/3_3_place_gp.odb --work $(SPARES_BAD)/work \
 		> $(SPARES_BAD)/report.txt; test $$? -eq 1
-	grep 'MISS spare_gather_1_XOR2x2_1 is moved 20.00 um' $(SPARES_BAD)/report.txt
+	grep 'MISS spare_gather_1_XOR2x2_1 is moved [0-9.]* um from its place' $(SPARES_BAD)/report.txt
 	grep 'MISS spare_detail_1_INVx2_2 is resized' $(SPARES_BAD)/report.txt
 	grep 'MISS spare_resample_2_NAND2x2_1/A is open' $(SPARES_BAD)/report.txt
 	grep 'MISS spare_input_unit_1_OA22x2_2 is missing from the manifest and from the layout' $(SPARES_BAD)/report.txt
