@@ -11,8 +11,8 @@ the Chert-CAC plan. These notes give what the chip top needs to place,
 supply, connect and time the macro.
 
 Each measured figure below names the release run that made it. Unless a
-section says otherwise, they come from the release 1.2 run of commit 71ca735
-(runs/release_1.2.rst).
+section says otherwise, they come from the release 1.3 run of commit 82479ad
+(runs/release_1.3.rst).
 
 Views
 -----
@@ -108,6 +108,13 @@ rising edge then passes the gate. In a plain OpenSTA session with the kit's
 Liberty and the release 1.2 shift constraints, which held ``scan_en`` at 1,
 9,832 of the 9,871 flops and all ten macros went unclocked (run record Shift
 mode with scan_en free).
+
+The macro holds 24 clusters of spare cells, 696 cells with their inputs tied
+low and their outputs open, for metal-only changes of a later release (Chert-CAC
+plan, sections Spare cells and Metal-only changes). They add nothing at the
+ports. A metal-only change keeps the outline, the pins and their order, the
+base layers and M5 to M9, so the top's floorplan and grid need no change for
+it, and the change comes with new timing models.
 
 Placement
 ---------
@@ -238,9 +245,9 @@ outline does not reach them. The top connects on the pin shapes themselves
 mirrored with the rest of the macro.
 
 The static drop inside the macro, with the M9 pins taken as ideal sources, was
-1.17% (8.2 mV) on the worse rail in the sign-off of the release run of
-commit 71ca735 (runs/release_1.2.rst), against the block's limit of 2% on
-each rail. That run drew 61.50 mW on the workload at the
+1.37% (9.6 mV) on the worse rail in the sign-off of the release run of
+commit 82479ad (runs/release_1.3.rst), against the block's limit of 2% on
+each rail. That run drew 62.05 mW on the workload at the
 typical corner, of which 32.37 mW were the macros with their estimated power
 added (see Estimates). The top's own drop from its bumps to the M9 straps
 comes on top of the block's figure. The chip's supply budget must therefore
@@ -251,8 +258,8 @@ Clock and reset
 ---------------
 
 ``clk`` enters on the west edge (east edge in an MY instance). The mean clock
-arrival at the registers was 314 ps at SS in the sign-off of the release run
-of commit 71ca735 (runs/release_1.2.rst). The port budgets
+arrival at the registers was 319 ps at SS in the sign-off of the release run
+of commit 82479ad (runs/release_1.3.rst). The port budgets
 below count from that mean arrival, and every register on a port path lies
 within 5% of the period of it.
 
@@ -267,8 +274,8 @@ Ports                                Direction    Budget outside the macro
 
 The chip's clock tree balances the macro's ``clk`` pin to the macro's
 insertion delay, the mean latest arrival of the rising clock edge over all of
-its clock sinks. It is 337.0 ps at SS and 218.8 ps at FF in both modes, on the
-final layout of the release run of commit 71ca735 (runs/release_1.2.rst). It
+its clock sinks. It is 342.2 ps at SS and 223.4 ps at FF in both modes, on the
+final layout of the release run of commit 82479ad (runs/release_1.3.rst). It
 carries the late derate of 5%, so it lies above the mean arrival that the port
 budgets count from. The spread over the sinks is given in the Chert-CAC plan,
 section Clocking, reset and test.
@@ -324,9 +331,10 @@ There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the
 west edge, 9,871 flops in all. Every flop is an SDFH cell, whose scan input is
 fed from the previous flop's inverted output (QN), so a chain with an odd
 number of flops inverts. The lengths and inversions below are those of the
-final netlist of the release run of commit 71ca735 (runs/release_1.2.rst), as
+final netlist of the release run of commit 82479ad (runs/release_1.3.rst), as
 ``scripts/scan_shift.py`` prints them in ``make checks``. That check also
-shifts every chain in simulation.
+shifts every chain in simulation. The 96 spare flops of the macro are on no
+chain, since their clocks are tied low.
 
 ===== ===== =============
 Chain Flops Inverting
@@ -351,15 +359,14 @@ operation the top must hold ``scan_en`` low.
 The shift constraints hold no value on ``scan_en``, so sign-off times every
 change of ``scan_en`` into and out of shift against the 10 ns clock. Its setup
 and hold are checked at the SE pin of each of the 9,871 scan flops and of each
-of the 360 clock gates (the 142 gates of the RTL and the 218 clones that the
+of the 407 clock gates (the 142 gates of the RTL and the 265 clones that the
 tree stage made), at SS, TT and FF. The top must therefore change ``scan_en``
 only while the clock runs at the shift period, within 4,000 ps after the mean
 arrival of a rising clock edge, and let a full shift period of 10 ns pass
 before the next rising edge. The same rule applies when ``scan_en`` falls
-before the first edge of functional operation. In the timing-only sign-off run
-of these constraints on the final layout of the release run of commit 71ca735
-(run record Shift mode with scan_en free), the worst slack at an SE pin was
-4,964 ps for setup at SS and 22 ps for hold at FF.
+before the first edge of functional operation. In the sign-off of the release
+run of commit 82479ad (runs/release_1.3.rst), the worst slack at an SE pin was
+4,930 ps for setup at SS and 16.0 ps for hold at FF.
 
 The flow's own constraints time ``scan_en`` too, with an input delay of 320 ps
 after the mean clock arrival and a multicycle of 11 periods of 889 ps for
@@ -378,8 +385,8 @@ Power
 The standard-cell power at full load, idle and half rate, and the shares that
 the Chert-CAC verification document (section Power at idle and half rate)
 judges against their limits, are given below. They were computed at the
-typical corner on the final netlist of the release run of commit 71ca735
-(runs/release_1.2.rst), whose ``make views`` writes the activity of every
+typical corner on the final netlist of the release run of commit 82479ad
+(runs/release_1.3.rst), whose ``make views`` writes the activity of every
 window into ``build/views/activity/`` with the power report beside it. Full
 load and half rate are taken in the steady window of the first frame, and idle
 in the idle cycles after reset. The macros are left out of the shares.
@@ -388,13 +395,13 @@ in the idle cycles after reset. The macros are left out of the shares.
 Figure         Power (mW)        Share of full     Limit
                                  load
 ============== ================= ================= ===============
-full load      39.72             100%
-idle           1.61              4.1%              at most 15%
-half rate      21.44             54.0%             at most 60%
+full load      40.38             100%
+idle           1.74              4.3%              at most 15%
+half rate      21.93             54.3%             at most 60%
 ============== ================= ================= ===============
 
 Over the whole loaded runs, which include each frame's fill and flush, the
-shares were 4.8% at idle and 60.6% at half rate in the same run. These are
+shares were 5.1% at idle and 60.9% at half rate in the same run. These are
 printed for comparison and are not judged.
 
 Estimates

@@ -536,14 +536,14 @@ checks``, each corner in a session of its own with its sign-off extraction and
 each mode with its own constraints. Insertion delay is the latest arrival of
 the rising edge of ``clk`` at a sink, counted from the ``clk`` pin with the
 late derate of 5%. Skew is the spread from the earliest to the latest sink.
-On the final layout of release 1.2 (runs/release_1.2.rst) the mean insertion
-is 337.0 ps at SS and 218.8 ps at FF, and the flop skew 104.6 ps at SS and
-64.0 ps at FF. The skew is over its budget because the ECO split two leaves
-whose routed transition exceeded 50 ps at SS, which put their registers one
-level deeper.
-Each mode is measured with its own sign-off constraints as they stand. The
-script also counts the tree's
-cells by role: trunk buffers (levels 1 to 6), clock gates, gate-level buffers,
+It also gives the worst and mean transition at the clock pins of each leaf.
+On the final layout of release 1.3 (runs/release_1.3.rst) the mean insertion
+is 342.2 ps at SS and 223.4 ps at FF, the flop skew 77.4 ps at SS and 54.6 ps
+at FF, and the worst leaf transition 38.9 ps at SS, so the ECO split no leaf.
+In release 1.2 the ECO split two leaves whose routed transition exceeded
+50 ps, which put their registers one level deeper and the flop skew at
+104.6 ps. Each mode is measured with its own sign-off constraints as they
+stand. The script also counts the tree's cells by role: trunk buffers (levels 1 to 6), clock gates, gate-level buffers,
 leaf buffers, dummy loads and delay buffers.
 
 Modes and resets

@@ -58,7 +58,7 @@ Results
 -------
 
 Release 1.2 layout (the release build's final database, sign-off parasitics
-and constraints, work folder ``/var/cache/chert/h_xtalk/run_release``). Its
+and constraints of commit 71ca735). Its
 SS, TT and FF extractions are identical, because the kit has one rule set.
 The nominal run equals sign-off's figures to the femtosecond at all four
 points, and the control session agreed to 0.00 ps.
@@ -79,8 +79,8 @@ shift  hold  FF                       split         -0.061231 1,268
 
 Every bound has 20,817 setup or 20,816 hold endpoints, and none fails at 1.0.
 
-The same layout timed with the checkout's newer ``shift.sdc``, which leaves
-``scan_en`` free (work folder ``/var/cache/chert/h_xtalk/run``), gives the same
+The same layout timed with release 1.3's ``shift.sdc``, which leaves
+``scan_en`` free, gives the same
 worst slacks in every row. Shift mode then has 31,048 setup and 31,047 hold
 endpoints, and its split hold bound fails at 1,407 of them. The new
 ``scan_en`` paths to the clock-gate SE pins keep 4.74 ns of setup slack at
@@ -156,8 +156,6 @@ stand as misses:
   gate enables. The nominal margin of 12.8 ps covers under a tenth of that.
 * Hold at FF fails by 27.4 ps at 81 endpoints without coupling, and by 61.2 ps
   at 1,268 endpoints in the split run, in both modes.
-* On M3, 32 places of the rule nets lie at the LEF spacing of another net
-  (release 1.2 record, section Wiring rule).
 
 Not checked or weak
 -------------------
