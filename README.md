@@ -40,9 +40,12 @@ project's checks, `make readback` failed on four arcs (the `scan_in[7]` hold
 requirement for a falling input at SS, in both instances and both modes),
 whose models are 3.1 ps optimistic against a bound of 3 ps, and
 `check-spares-bad` stopped on a defect of its own, which is mended after the
-release commit. Both sign-off items and the read-back stand in
+release commit. The four models and the read-back stand in
 `signoff/pending`. Every other check passed, and the committed views are now
-those of the release run. Figures that rest on
+those of the release run. `signoff run --release` on the same build failed on
+`rebuilt` alone (29 passed). `scripts/check_clock_rule.py` is the check that
+holds the clock nets' double-spacing rule, since sign-off's
+routing check holds rule nets to the LEF spacing only. Figures that rest on
 the fakeram Liberty views, which are typical only (timing through the macros,
 macro power, the drop that includes it), are estimates. Releases 1.0, 1.1 and
 1.2 stay buildable from their own commits.
