@@ -10,19 +10,20 @@ export TMPDIR ?= /tmp
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command line. DFFHQx4 has no
 # scan twin, so every flop is mapped to DFFHQN and swapped for SDFH after synthesis.
-# the thread counts are pinned, so that runs repeat exactly
+# the thread counts are pinned, and every stage runs without address randomization, so that runs
+# repeat exactly
 THREADS ?= 8
 ECO_THREADS ?= 14
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(BUILD) NUM_CORES=$(THREADS) \
+	WORK_HOME=$(BUILD) NUM_CORES=$(THREADS) OPENROAD_EXE=$(CURDIR)/flow/openroad.sh \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 # A stage is done when its stamp exists. The stamp is named by the hash of the stage's inputs and
 # of the stage before it, so an edit reruns the stage and everything after it, while a fresh
 # checkout beside an existing build folder resumes where the build stands.
 stage_hash = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c 1-16)
-SYNTH_HASH := $(call stage_hash,,$(sort $(wildcard rtl/*.sv)) flow/config.mk flow/constraints/flow.sdc \
-	flow/constraints/func.sdc)
+SYNTH_HASH := $(call stage_hash,,$(sort $(wildcard rtl/*.sv)) flow/config.mk flow/openroad.sh \
+	flow/constraints/flow.sdc flow/constraints/func.sdc)
 FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl)
 PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),flow/global_place_hook.tcl flow/spare_cells.tcl flow/spare_mix.txt \
 	flow/scan_stitch.tcl flow/check_place.tcl $(wildcard flow/constraints/*.sdc) scripts/check_floorplan.py)
@@ -183,11 +184,14 @@ checks: eco
 	python3 scripts/shift_paths.py --netlist $(ECO)/6_final.v --work $(CHECKS)/shift_paths | tee $(CHECKS)/shift_paths.txt
 
 # Every run of a check goes on, so that one miss does not hide the others, and the target fails
-# at the end if the sign-off run or any check failed.
+# at the end if the sign-off run or any check failed. The checks run four at a time. The bad power
+# input reads what the checks target left, so it comes last.
 signoff: views
 	status=0; \
 	signoff run signoff/chert_cac.toml --record -j $(THREADS) || status=1; \
-	$(MAKE) -k checks checks-bad readback readback-bad crosstalk bench-tall bench-bad || status=1; \
+	$(MAKE) -k -j 4 checks $(filter-out check-power-bad,$(CHECKS_BAD)) readback readback-bad crosstalk \
+		bench-tall bench-bad || status=1; \
+	$(MAKE) -k check-power-bad || status=1; \
 	exit $$status
 
 # what every landing must pass, within CI's time
@@ -216,8 +220,9 @@ check-floorplan-bad: place
 		--floorplan $(RESULTS)/2_floorplan.def --placed $(BUILD)/bad/3_3_place_gp.def
 
 # the project's checks, each given a bad input that it must refuse
-checks-bad: check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad check-tree-bad \
+CHECKS_BAD := check-floorplan-bad check-shares-bad check-reset-bad check-scan-bad check-power-bad check-tree-bad \
 	check-spares-bad check-rule-bad check-shift-paths-bad
+checks-bad: $(CHECKS_BAD)
 
 # every cell turned SLVT, and every clock gate's enable left open
 check-shares-bad: place
