@@ -27,7 +27,8 @@ SYNTH_HASH := $(call stage_hash,,$(sort $(wildcard rtl/*.sv)) flow/config.mk flo
 FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH),flow/floorplan.py flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl)
 PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),flow/global_place_hook.tcl flow/spare_cells.tcl flow/spare_mix.txt \
 	flow/scan_stitch.tcl flow/check_place.tcl $(wildcard flow/constraints/*.sdc) scripts/check_floorplan.py)
-CTS_HASH := $(call stage_hash,$(PLACE_HASH),flow/clock_tree.tcl flow/clock_balance.tcl flow/scan_order.tcl)
+CTS_HASH := $(call stage_hash,$(PLACE_HASH),flow/clock_tree.tcl flow/clock_balance.tcl flow/scan_order.tcl \
+	flow/pin_order.tcl)
 ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/pre_grt.tcl)
 FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),flow/final_corners.tcl)
 ECO_HASH := $(call stage_hash,$(FINAL_HASH),flow/eco.tcl)

@@ -72,9 +72,9 @@ Pin                            Setup and Clock   Note
                                hold      to
                                          output
 ============================== ========= ======= ========================================
-``pi_valid``, ``pi_data``,     yes               the pin capacitance is the port net's
-markers, ``po_ready``                            (four fifths of its wire in the early
-                                                 model)
+``pi_valid``, ``pi_data``,     yes               the pin capacitance is the port net's,
+markers, ``po_ready``                            in the early model fitted to a BUFx4
+                                                 driver (below)
 ``scan_in``                    yes
 ``scan_en``                    yes               measured with no case analysis, so the
                                                  top can time a change of ``scan_en``
@@ -82,6 +82,11 @@ markers, ``po_ready``                            (four fifths of its wire in the
 ``pi_ready``, ``po_*``,                  yes     no pin capacitance, the port wire is in
 ``scan_out``                                     the tables
 ============================== ========= ======= ========================================
+
+The early model's input capacitance is fitted to the driving cell of the
+hand-off constraints (``BUFx4_ASAP7_75t_R``). A top that drives an input from
+a much weaker or stronger cell must time hold at that pin with margin, or ask
+for views made for its driver.
 
 ``make readback`` holds every arc of the models to the block's own derated
 timing of the same port on the final layout, at SS and FF in both modes, with

@@ -792,11 +792,21 @@ Setup, hold and insertion are equal in the two models. The transitions run
 from 5 to 160 ps and the load from 1 to 40 fF, and each pin's limit is the
 end of its range. An output pin has no capacitance of its own, because its
 tables already hold the port wire. An input pin has the capacitance of its
-port net, wire and gates, in the late model. The early model counts the gates
-and four fifths of the wire. A top lumps the pin's capacitance at the pin,
-which delays its driver more than the distributed port wire does, and with
-the whole wire in the early model the read-back of the first build found hold
-up to 3.4 ps optimistic at SS on ``po_ready``, whose port wire is 8.3 fF.
+port net, wire and gates, in the late model. A top lumps the pin's
+capacitance at the pin, which delays its driver more than the distributed
+port wire does, so the early arrival comes out late and hold optimistic, by
+more than the wire's share as the wire grows. With the whole wire in the early
+model the read-back of the first build found hold up to 3.4 ps optimistic at
+SS on ``po_ready`` (8.3 fF of port wire), and with a fixed four fifths the
+release 1.3 run found 3.1 ps on ``scan_in[7]`` (13.6 fF). The early
+capacitance of an input with a hold arc is therefore fitted. The views
+session times each input's hold once more behind the driving cell of the
+functional constraints, on the extracted port wire, and the model takes the
+largest capacitance, between the gates alone and the whole net in steps of
+0.01 fF, whose hold requirement behind that cell, computed from the cell's
+Liberty tables, is at least the block's at every clock transition of the
+tables. An input without a hold arc (``clk``, ``rst_n``) counts the gates and
+four fifths of the wire.
 
 ``rst_n`` has a setup arc only, the delay from the pin to the first
 synchronizer stage plus that flop's setup time, without the clock latency.

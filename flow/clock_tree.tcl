@@ -1,6 +1,7 @@
 # The flow's tree stage, run in place of the stock cts.tcl. The structure, the regions and the cluster
 # bounds are those of the plan's section on clocking.
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/pin_order.tcl
 load_design 3_place.odb 3_place.sdc
 set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -436,7 +437,9 @@ estimate_parasitics -placement
 # Timing repair. The enable nets of cloned gates now reach every region of their group, so they are
 # buffered for slew and capacitance first.
 repair_design_helper
+canonical_pin_order
 repair_timing_helper
+canonical_pin_order
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -16,6 +16,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 source flow/clock_balance.tcl
+source flow/pin_order.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -211,6 +212,7 @@ dict for {reg side} [::clock_balance::port_registers] {
 ::clock_balance::raise_all $early slow $target
 
 legalize $before
+canonical_pin_order
 route_changes $before clock $moved_nets
 extract eco_clock
 constraints
@@ -223,6 +225,7 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 legalize $before
+canonical_pin_order
 
 # The final route must be clean: sign-off's DRC samples windows of the die and its routing item
 # passed a layout on which this route had left 1,696 markers.

@@ -12,3 +12,14 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6 0.2
 set_global_routing_layer_adjustment M7 0.2
+
+# The stage's repairs add buffers whose nets are routed again after each detailed placement, so their
+# pins are put in name order just ahead of it.
+source flow/pin_order.tcl
+if {[info commands ::stock_detailed_placement] eq ""} {
+  rename ::detailed_placement ::stock_detailed_placement
+  proc ::detailed_placement {args} {
+    canonical_pin_order
+    uplevel 1 [list ::stock_detailed_placement {*}$args]
+  }
+}

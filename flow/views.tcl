@@ -45,8 +45,12 @@ if {$corner eq "slow"} {
 # adds itself. scan_en is left free, so that its own arcs are measured; the other arcs are the same
 # with it held at either value (the read-back compares both modes).
 set stream [open flow/constraints/func.sdc]
-set derates [join [regexp -all -inline -line {^set_timing_derate .*$} [read $stream]] \n]
+set constraints [read $stream]
 close $stream
+set derates [join [regexp -all -inline -line {^set_timing_derate .*$} $constraints] \n]
+if {![regexp -line {^set_driving_cell -lib_cell (\S+) -pin (\S+) \[all_inputs\]$} $constraints -> driver driver_pin]} {
+  error "views: flow/constraints/func.sdc drives the inputs otherwise than by one cell with no input transition"
+}
 create_clock -name clk -period 889 [get_ports clk]
 set_propagated_clock [all_clocks]
 eval $derates
@@ -194,6 +198,25 @@ foreach load $loads {
         puts $tables "output $name $edge $clock_slew $load [expr {889 - $late}] $early\
           [get_property $port slew_max_$edge] [get_property $port slew_min_$edge]"
       }
+    }
+  }
+}
+# The top drives an input's pin capacitance lumped, where the block's driver sees the port's wire,
+# so the early model's pin capacitance is chosen against the hold figure of each input driven by the
+# constraints' own driving cell (scripts/timing_model.py).
+set library [get_property [get_property [get_lib_cells */$driver] library] filename]
+puts $tables "driver $driver $driver_pin $library"
+set_driving_cell -lib_cell $driver -pin $driver_pin $data_inputs
+read_spef $views/chert_cac_$rc.spef
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew [get_ports clk]
+  set early_slacks [group_slacks min]
+  foreach port $data_inputs {
+    set name [get_full_name $port]
+    set index [lsearch -exact $ports $name]
+    foreach edge {rise fall} {
+      set hold [worst $early_slacks $index $edge]
+      if {$hold ne ""} { puts $tables "driven $name $edge $clock_slew [expr {-$hold}]" }
     }
   }
 }

@@ -1,12 +1,15 @@
 """Write the late and early Liberty models of one corner from the port tables of flow/views.tcl."""
 
 import argparse
+import bisect
+import gzip
 import re
 import sys
 from pathlib import Path
 
 CONDITIONS = {"slow": ("SS", 0.63, 100.0), "fast": ("FF", 0.77, 0.0)}
 EARLY_WIRE_SHARE = 0.8
+CAPACITANCE_STEP = 0.01
 
 
 def fail(message):
@@ -15,7 +18,7 @@ def fail(message):
 
 
 def read_tables(path):
-    tables = {"capacitance": {}, "insertion": {}, "setup": {}, "hold": {}, "output": {}}
+    tables = {"capacitance": {}, "insertion": {}, "setup": {}, "hold": {}, "output": {}, "driven": {}}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
         if not words:
@@ -37,6 +40,10 @@ def read_tables(path):
                 port, edge = words[1], words[2]
                 clock_slew, data_slew, value = map(float, words[3:6])
                 tables[kind][(port, edge, clock_slew, data_slew)] = value
+            elif kind == "driver":
+                tables["driver"] = (words[1], words[2], words[3])
+            elif kind == "driven":
+                tables["driven"][(words[1], words[2], float(words[3]))] = float(words[4])
             elif kind == "output":
                 port, edge = words[1], words[2]
                 clock_slew, load, late, early, slew_late, slew_early = map(float, words[3:9])
@@ -45,10 +52,84 @@ def read_tables(path):
                 raise ValueError(kind)
         except (ValueError, IndexError):
             fail(f"{path}:{number}: cannot read '{line}'")
-    for key in ("corner", "clock_slews", "data_slews", "loads", "area"):
+    for key in ("corner", "clock_slews", "data_slews", "loads", "area", "driver"):
         if key not in tables:
             fail(f"{path}: no {key} line")
     return tables
+
+
+def floats(line):
+    return [float(word) for word in line.split(",")]
+
+
+def driver_tables(cell, pin, path):
+    stream = gzip.open(path, "rt") if path.endswith(".gz") else open(path)
+    with stream:
+        text = stream.read()
+    match = re.search(rf'\bcell\s*\(\s*"?{re.escape(cell)}"?\s*\)(.*?)(?=\bcell\s*\(|\Z)', text, re.S)
+    if not match:
+        fail(f"{path}: no cell {cell}")
+    pin_match = re.search(rf'\bpin\s*\(\s*"?{re.escape(pin)}"?\s*\)(.*?)(?=\bpin\s*\(|\Z)', match.group(1), re.S)
+    if not pin_match:
+        fail(f"{path}: {cell} has no pin {pin}")
+    body = pin_match.group(1)
+    found = {}
+    for kind in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
+        match = re.search(kind + r'\s*\(\w+\)\s*\{\s*index_1\s*\("([^"]+)"\);\s*index_2\s*\("([^"]+)"\);'
+                          r'\s*values\s*\((.*?)\);', body, re.S)
+        if not match:
+            fail(f"{path}: {cell}/{pin} has no {kind} table")
+        found[kind] = (floats(match.group(1)), floats(match.group(2)),
+                       [floats(line) for line in re.findall(r'"([^"]+)"', match.group(3))])
+    return found
+
+
+# linear between the two nearest points of each axis and beyond its ends, as OpenSTA looks up
+def segment(axis, value):
+    index = min(max(bisect.bisect_right(axis, value) - 1, 0), len(axis) - 2)
+    return index, (value - axis[index]) / (axis[index + 1] - axis[index])
+
+
+def lookup(first_axis, second_axis, values, first, second):
+    row, down = segment(first_axis, first)
+    column, across = segment(second_axis, second)
+    return (values[row][column] * (1 - down) * (1 - across) + values[row + 1][column] * down * (1 - across)
+            + values[row][column + 1] * (1 - down) * across + values[row + 1][column + 1] * down * across)
+
+
+# The top's driver into a lumped pin: its delay beyond that into no load, and its transition, with
+# no transition at its own input, as OpenSTA times a driving cell.
+def driven_pin(driver, edge, capacitance):
+    delay = driver[f"cell_{edge}"]
+    transition = driver[f"{edge}_transition"]
+    return (lookup(*delay, 0, capacitance) - lookup(*delay, 0, 0), lookup(*transition, 0, capacitance))
+
+
+# The top drives the pin's capacitance lumped, where the block's driver sees the port's wire, and
+# its early arrival at the pin comes out late by an amount that grows faster than the wire. The early
+# pin capacitance is the largest, between the gates alone and the whole wire, with which the model's
+# hold requirement behind the constraints' own driver is at least the block's at every clock transition.
+def early_capacitance(tables, driver, port, total, gates):
+    clock_slews, data_slews = tables["clock_slews"], tables["data_slews"]
+    checks = []
+    for edge in ("rise", "fall"):
+        if not any(key[0] == port and key[1] == edge for key in tables["hold"]):
+            continue
+        grid = [[tables["hold"][(port, edge, clock_slew, data_slew)] for data_slew in data_slews]
+                for clock_slew in clock_slews]
+        for clock_slew in clock_slews:
+            key = (port, edge, clock_slew)
+            if key not in tables["driven"]:
+                fail(f"{port}: no driven hold figure for a {edge} at {clock_slew:g} ps")
+            checks.append((edge, grid, clock_slew, tables["driven"][key]))
+    steps = int(round((total - gates) / CAPACITANCE_STEP))
+    for step in range(steps, -1, -1):
+        capacitance = gates + step * CAPACITANCE_STEP
+        model = {edge: driven_pin(driver, edge, capacitance) for edge in ("rise", "fall")}
+        if all(lookup(clock_slews, data_slews, grid, clock_slew, model[edge][1]) - model[edge][0] >= figure
+               for edge, grid, clock_slew, figure in checks):
+            return capacitance
+    fail(f"{port}: the early model is optimistic in hold even with the gates' capacitance alone")
 
 
 def numbers(values):
@@ -137,12 +218,18 @@ def write_model(tables, side, path, source):
     lines += ["  cell (chert_cac) {", f"    area : {tables['area']:.3f};", "    is_macro_cell : true;",
               "    dont_touch : true;", "    dont_use : true;"]
 
-    # The top lumps an input's capacitance at the pin, which delays its driver more than the port's
-    # own wire does, so the early arrival came out late and hold optimistic by 0.3 to 0.4 ps for each
-    # fF of port wire (runs/views_readback.rst). The early model counts four fifths of the wire.
+    # a pin without a hold check counts four fifths of its port wire in the early model
+    # (runs/views_readback.rst)
+    driver = driver_tables(*tables["driver"])
+
     def pin_lines(port, indent):
         total, gates, direction = tables["capacitance"][port]
-        capacitance = total if late else gates + EARLY_WIRE_SHARE * (total - gates)
+        if late:
+            capacitance = total
+        elif any(key[0] == port for key in tables["hold"]):
+            capacitance = early_capacitance(tables, driver, port, total, gates)
+        else:
+            capacitance = gates + EARLY_WIRE_SHARE * (total - gates)
         pad = " " * indent
         body = [f'{pad}pin ("{port}") {{', f"{pad}  direction : {direction};"]
         if port == "clk":

@@ -133,8 +133,8 @@ optimistic arcs (above). These points remain:
 * Timing and power through the ten fakeram macros rest on their
   typical-only Liberty views, and are estimates.
 * The timing models are held to the block at one load, one driver and one
-  clock transition, and their early input capacitance (four fifths of each
-  port wire) is set for drivers of about a BUFx4 (`runs/views_readback.rst`).
+  clock transition, and their early input capacitance is fitted to the
+  BUFx4 driver of the hand-off constraints (plan, section Timing models).
 * The sign-off DRC deck runs on 62 of the die's 306 windows. The routed
   database of the release run has no router violation.
 
