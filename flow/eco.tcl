@@ -138,7 +138,7 @@ proc route_changes {before label {nets {}}} {
     }
   }
 
-  set nets [lsort -unique $nets]
+  set nets [lmap name [lsort -unique [lmap net $nets { $net getName }]] { [ord::get_db_block] findNet $name }]
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

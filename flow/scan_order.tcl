@@ -149,9 +149,11 @@ for {set chain 0} {[$block findInst "scan_in_buffer_$chain"] ne "NULL"} {incr ch
   puts "scan_order: chain $chain, [llength $order] flops, $changes places changed"
 }
 
-# buffers that drove only scan inputs are left without a load, the last of a chain of them first
+# Buffers that drove only scan inputs are left without a load, the last of a chain of them first.
+# They go in name order, because the order of deletion decides which slots later cells take, and the
+# detailed router visits cells in slot order.
 set removed 0
-set unused [lsort -unique $unused]
+set unused [lmap name [lsort -unique [lmap buffer $unused { $buffer getName }]] { [ord::get_db_block] findInst $name }]
 while 1 {
   set left {}
   foreach buffer $unused {
