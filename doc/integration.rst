@@ -10,9 +10,11 @@ given in the Chert-CAC interface document, and the floorplan and clocking in
 the Chert-CAC plan. These notes give what the chip top needs to place,
 supply, connect and time the macro.
 
-Each measured figure below names the release run that made it. Unless a
-section says otherwise, they come from the release 1.3 run of commit 82479ad
-(runs/release_1.3.rst).
+Each measured figure below names the run that made it. Unless a section
+says otherwise, they come from the first release 1.3 run, of commit 82479ad
+(runs/release_1.3.rst). Release 1.3 is not signed off, and the committed
+views are those of a development build of commit ff14abf, whose layout a
+clean run has not yet repeated.
 
 Views
 -----
@@ -90,8 +92,10 @@ for views made for its driver.
 
 ``make readback`` holds every arc of the models to the block's own derated
 timing of the same port on the final layout, at SS and FF in both modes, with
-a tolerance of 3 ps, or 10 ps where the model is pessimistic. The figures of
-the release run are in runs/views_readback.rst.
+a tolerance of 3 ps, or 10 ps where the model is pessimistic. On the
+development build of ff14abf every one of the 2,800 arcs lies between +0.0
+and +4.8 ps (runs/release_1.3.rst, section Second release run). The method
+is described in runs/views_readback.rst.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~

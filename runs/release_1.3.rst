@@ -1,23 +1,33 @@
 Release 1.3
 ===========
 
-Release 1.3 of ``chert_cac`` is commit 82479ad. It adds spare cells for
-metal-only changes (Chert-CAC plan, sections Spare cells and Metal-only
-changes), times shift mode with ``scan_en`` free (design review item C6),
-bounds the tree's leaves at 20 pins within 32 um so that the ECO splits no
-leaf, checks the clock nets' double-spacing rule on the final layout, and
-bounds crosstalk. The RTL and the testbench are unchanged. The review of the
-changed plan (items S1 to S10 in the design review) was made before the
-first run of the release.
+Release 1.3 of ``chert_cac`` adds spare cells for metal-only changes
+(Chert-CAC plan, sections Spare cells and Metal-only changes), times shift
+mode with ``scan_en`` free (design review item C6), bounds the tree's leaves
+at 20 pins within 32 um so that the ECO splits no leaf, checks the clock nets'
+double-spacing rule on the final layout, and bounds crosstalk. The RTL and
+the testbench are unchanged. The review of the changed plan (items S1 to S10
+in the design review) was made before the first run of the release.
 
-The release run was one ``make signoff THREADS=12 ECO_THREADS=12`` from a
-clean clone of commit 82479ad, with an empty build folder, in a checkout
+Release 1.3 is not signed off. Its first release commit, 82479ad, was run
+clean and failed ``rebuilt`` because the flow did not repeat its layout. The
+second, ff14abf, runs every stage with address randomization off, puts the
+pins of every net in name order after each repair, and fits the early
+models' input capacitance, which mends the read-back miss of the first run.
+Its clean run repeated the development build through global routing, but its
+detailed route differed, and it was stopped in the ECO stage (section Second
+release run). The cause, the scan stage's deletions in address order, is
+mended in d022238, which has had no development build or clean run yet.
+
+The first release run was one ``make signoff THREADS=12 ECO_THREADS=12`` from
+a clean clone of commit 82479ad, with an empty build folder, in a checkout
 with the lock beside it, and then ``signoff run signoff/chert_cac.toml
 --release --out build/signoff/release -j 12`` on the same build. The views of
 82479ad were written by ``make views`` on a development build of the same
 flow inputs at the same thread counts, whose stage stamps equal the release
 run's. The release run did not repeat that build's layout (section
-Reproducibility), so ``rebuilt`` failed, and the release is not signed off.
+Reproducibility), so ``rebuilt`` failed. The sections from Sign-off to
+Crosstalk bound give the figures of this first release run.
 
 ================================ ==============================================
 Item                             Value
@@ -110,8 +120,8 @@ Four arcs are over the bound of 3 ps: the hold requirement of a falling
 ``scan_in[7]`` at SS, in both instances and both modes, is 238.4 ps in the
 early model against 241.5 ps for the block. The next worst is the same pin's
 rising hold at FF, 2.3 ps optimistic, and every other arc lies within the
-bound. The cause was not traced. The read-back stands in
-``signoff/pending``.
+bound. The cause, the early model's fixed share of the port wire, was traced
+after the run and mended in ff14abf (section Read-back).
 
 ``signoff run signoff/chert_cac.toml --release --out build/signoff/release
 -j 12`` then ran on the same build and ended ``SIGNOFF FAIL chert_cac (not
@@ -360,18 +370,15 @@ was not tried. Both bounds are first-order, with no timing windows.
 Reproducibility
 ---------------
 
-The views of 82479ad came from a development build of the same flow inputs
-at the same thread counts, and the release run was to rebuild them exactly.
-It did not. Synthesis, floorplan and placement gave byte-equal databases in
-both builds (``3_place.odb``), and the tree stage's log was equal line for
-line, but its database (``4_1_cts.odb``) was not. Written out as DEF, the two
-differ only in the order of the pins within 15 nets, all of them nets that
-the tree stage's ``repair_design`` buffered (for example ``net7489``, the
+The first release run did not repeat the development build whose views
+82479ad held. Synthesis, floorplan and placement gave byte-equal databases,
+and the tree stage's log was equal line for line, but its database differed
+in the order of the pins within 15 nets, all of them nets that the tree
+stage's ``repair_design`` had buffered (for example ``net7489``, the
 ``scan_en`` branch to the lane gates of ``window_unit.g_lane[9]``). The cells,
-places and connections are the same. The global router reads the pins in
-that order, and its result differed by one via (540,453 against 540,454
-vias). From there the routes, the ECO (53 against 49 cells changed) and the
-timing at the ports drifted apart:
+places and connections were the same. The global router reads the pins in
+that order, and its result differed by one via (540,453 against 540,454).
+From there the routes, the ECO and the timing at the ports drifted apart:
 
 =================================== ================ ================
 Figure                              Development      Release run
@@ -388,27 +395,171 @@ hold buffers                        939              935
 clock buffers, steady full load     9.165 mW         9.167 mW
 =================================== ================ ================
 
-The abstract came out equal. The four timing models differ in 106 to 159
-entries by more than sign-off's 1%, committed against rebuilt (for example a
-``pi_eof`` rise constraint at FF, -0.93 against +0.26 ps, and another at SS,
-182.4 against 180.3 ps), so ``rebuilt`` failed and the release is not signed
-off. The views
-committed after the release run are those that the release run built.
+The abstract came out equal. The four timing models differed in 106 to 159
+entries by more than sign-off's 1% (for example a ``pi_eof`` rise
+constraint at FF, -0.93 against +0.26 ps, and another at SS, 182.4 against
+180.3 ps), so ``rebuilt`` failed.
 
-Sorting every net's pins by name before the database is written makes the two
-tree-stage databases equal as DEF (a script applied to both copies, run by
-hand). Whether that alone makes global routing, detailed routing and the ECO
-repeat exactly was not run. The next release needs the order fixed after
-every repair that writes a database (the tree stage, global routing and the
-ECO), then a development build and a clean run from its commit.
+The resizer connects the pins of a net that it buffers in an order that
+follows the addresses of its objects. Four tree stages from the placement of
+that build, each written out as DEF:
+
+=========================================== ==================================
+Tree stage                                  Against run A
+=========================================== ==================================
+A, 4 threads, randomization off             (reference)
+B, 4 threads, randomization off             byte-equal database
+C, 4 threads, randomization on              20 DEF lines of pin order differ
+D, 12 threads, randomization off, another   18 DEF lines differ from a run at
+checkout                                    12 threads in the main checkout
+=========================================== ==================================
+
+Turning randomization off is not enough on its own, since the heap's layout
+also follows the environment and the thread count. Every OpenROAD stage now
+runs through ``flow/openroad.sh`` with randomization off, and
+``flow/pin_order.tcl`` puts the pins of every net in name order wherever a
+repair has just connected them and before a router reads them: after each
+repair of the tree stage, before each detailed placement of the global-route
+stage (whose incremental routing then routes the touched nets again in that
+order), and before each reroute of the ECO. With these, a tree and
+global-route stage at 3 threads in another checkout wrote the same DEF at
+``4_1_cts`` and ``5_1_grt`` and the same route guides (538,434 vias) as the
+development build of ff14abf at 12 threads. Those two changes went into
+ff14abf.
+
+Second release run
+------------------
+
+Commit ff14abf holds the flow of 82479ad with the two changes above, the
+fitted early capacitance of the timing models (section Read-back), the
+checks of ``make signoff`` run four at a time, and the views and layout
+picture of a development build of its own inputs.
+
+================================ ==============================================
+Item                             Value
+================================ ==============================================
+development build                ``make eco`` and ``make views`` at
+                                 ``THREADS=12 ECO_THREADS=12`` in an empty
+                                 build folder, synthesis to placement 01:25 to
+                                 01:36 UTC, tree stage to views 02:07 to 04:25
+                                 UTC
+release run                      clean clone of ff14abf, empty build folder,
+                                 ``make signoff THREADS=12 ECO_THREADS=12``,
+                                 started 04:13:50 UTC
+stages of the release run        synthesis 04:16, floorplan 04:17, placement
+                                 04:23, tree 04:31, routing 05:09, final
+                                 report 05:17 UTC
+stopped                          at 05:49 UTC, in the ECO's final route
+================================ ==============================================
+
+The release run repeated the development build through global routing: equal
+placement databases, equal tree-stage DEF and equal route guides. Its
+detailed route did not. The two routed databases differ in 597,543 DEF lines,
+and from there the ECO changed 72 cells against the development build's 68,
+after a routed worst setup of -27.4 against -24.7 ps. ``rebuilt`` could no
+longer pass, so the run was stopped.
+
+The two tree-stage databases, equal as DEF, were not equal as files. Listed in
+the database's own order, 640 cells sit in other slots, all of them buffers
+of the tree stage's repair (``wire7695`` in the development build's slot
+21905, ``wire7727`` in the release run's). A new cell takes the slot that the
+last deletion freed. The scan stage of the tree (``flow/scan_order.tcl``)
+deletes the buffers that its reordering leaves without a load, 324 here, and
+it took them in the order of their object handles, that is of their
+addresses. The detailed router visits cells in slot order. Commit d022238
+deletes them in name order, and the ECO destroys wires in name order too.
+After it, a tree and global-route stage at 4 threads and another at 3 threads
+in two checkouts wrote byte-equal ``4_1_cts`` and ``5_1_grt`` databases, with
+every cell and net in the same slot. DETAILED_ROUTE_RESULT
+
+Figures of the development build of ff14abf, from ``make checks`` and ``make
+crosstalk`` on a sign-off run of the slack and clocks items only
+(``--only slack,clocks``, which passed), and ``make readback``:
+
+=================================== ============== ==============
+Figure                              82479ad run    ff14abf build
+=================================== ============== ==============
+setup at SS                         +24.6 ps       +23.0 ps
+worst hold                          +4.4 ps (FF)   +4.3 ps
+flop skew at SS                     77.4 ps        87.1 ps
+flop skew at FF                     54.6 ps        65.2 ps
+mean insertion at SS                342.2 ps       340.9 ps
+worst leaf transition at SS         38.9 ps        37.9 ps
+leaves split by the ECO             0              0
+hold buffers                        935            955
+clock buffers, steady full load     9.17 mW        9.17 mW
+clock gates, steady full load       1.80 mW        1.80 mW
+standard cells, steady full load    40.38 mW       40.41 mW
+idle and half-rate shares           4.3%, 54.3%    4.3%, 54.3%
+SLVT share, with / without spares   10.0% / 10.2%  10.0% / 10.2%
+gated flops, with / without spares  98.6% / 99.6%  98.6% / 99.6%
+spares                              696, in place  696, in place
+read-back, model less block         -3.1..+5.8 ps  +0.0..+4.8 ps
+places closer than the clock rule   0              1 (M3)
+crosstalk bound, func setup at SS,  -120.5 ps      -122.3 ps
+coupling doubled
+crosstalk bound, hold at FF, no     -19.8 ps       -13.1 ps
+coupling
+=================================== ============== ==============
+
+Read-back
+---------
+
+The first run's four optimistic arcs came from the early model's input
+capacitance. The top lumps an input's capacitance at the pin, which delays
+its driver more than the block's distributed port wire does, and the early
+model counted the gates and a fixed four fifths of the wire. ``scan_in[7]``
+has the longest input wire, 13.6 fF, which that share did not cover: behind
+the BUFx4 of the hand-off constraints the model gave 238.4 ps of hold
+requirement (19.6 ps through the driver, 41.0 ps of slew at the pin) where
+the block's own timing gave 241.5 ps (the driver's derate of 0.95 accounts for
+1.6 ps of the 3.1). The hold tables themselves matched a new measurement at
+13 slews to within 0.2 ps, and the worst endpoint was the same flop.
+
+The views session now times each input's hold once more behind the
+constraints' driving cell on the extracted port wire, and
+``scripts/timing_model.py`` takes, for each input with a hold arc, the largest
+early capacitance between the gates alone and the whole net, in steps of
+0.01 fF, whose hold requirement behind that cell, computed from the cell's
+Liberty tables, is at least the block's at every clock transition of the
+tables. ``scan_in[7]`` now has 9.73 fF at SS and 8.06 fF at FF. Rerun on the
+first release run's layout, the read-back held all 2,800 arcs within the
+bound, hold from +0.0 to +1.5 ps, and on the development build of ff14abf
+every arc lies between +0.0 and +4.8 ps.
+
+Clock rule on the development build of ff14abf
+----------------------------------------------
+
+``scripts/check_clock_rule.py`` finds one place on M3: the patch of
+``clock_tap_2_6_net`` on a VIA23 pad at (96.19, 27.13) um lies 0.029 um, corner
+to corner, from a VIA34 pad of ``net7496`` (a ``scan_en`` branch), against the
+rule's 0.036 um. The LEF allows it (0.018 um, and 0.020 um at a convex corner),
+and the router reported no violation. The detailed router tapers a rule net
+within three pitches of each of its pins, holding those wires and vias to the
+LEF spacing only, and counts a patch that touches a tapered via pad as
+tapered too. The base layout of the same build has no such place. Both shapes
+come from the ECO's timing round, which routes every net again. The router of
+this installation has no switch to turn tapering off.
+
+A scripted step after the ECO's final route that gives each net found too
+close the rule for one more route, then takes it off again, cleared the place
+on a copy of the final database: 0 router violations, 45 other nets
+rerouted, ``net7496`` 20.5 um longer. It is not in the flow, since its
+timing was not checked and it was tested on the final database rather than
+in the ECO session.
 
 Not checked
 -----------
 
+* No clean run of d022238 exists, so no run has yet shown the detailed route,
+  the ECO and the views repeating. Its development build and its clean run
+  are the next step, and the committed views, which ff14abf's development
+  build wrote, will change with them.
+* The clock rule fix above is not in the flow, and the ff14abf layout keeps
+  its one place.
 * No metal-only change was tried on this layout, so the method's review items
   S1, S2 and S4 to S7 are open until the first change runs.
 * The crosstalk bound is a first-order bound. It ignores timing windows and
   faster aggressors, and does not analyse glitches.
-* The views of 82479ad were written on the development build, whose layout
-  the release run did not repeat. The views committed after the release are
-  the release run's, and no clean run has compared them.
+* The figures of the development build of ff14abf come from a sign-off run of
+  two items; its whole sign-off run was not made.
