@@ -470,7 +470,11 @@ addresses. The detailed router visits cells in slot order. Commit d022238
 deletes them in name order, and the ECO destroys wires in name order too.
 After it, a tree and global-route stage at 4 threads and another at 3 threads
 in two checkouts wrote byte-equal ``4_1_cts`` and ``5_1_grt`` databases, with
-every cell and net in the same slot. DETAILED_ROUTE_RESULT
+every cell and net in the same slot.
+Detailed routing of those two at 6 threads each then wrote byte-equal
+routed databases (``5_2_route.odb``), with the same violations after every
+pass (17,967, 2,833, 2,157, 14, 0). The ECO and the views of d022238 were not
+run twice.
 
 Figures of the development build of ff14abf, from ``make checks`` and ``make
 crosstalk`` on a sign-off run of the slack and clocks items only
@@ -551,8 +555,8 @@ in the ECO session.
 Not checked
 -----------
 
-* No clean run of d022238 exists, so no run has yet shown the detailed route,
-  the ECO and the views repeating. Its development build and its clean run
+* No clean run of d022238 exists. Its tree, global route and detailed route
+  were seen to repeat in two checkouts, but the ECO and the views were not. Its development build and its clean run
   are the next step, and the committed views, which ff14abf's development
   build wrote, will change with them.
 * The clock rule fix above is not in the flow, and the ff14abf layout keeps

@@ -46,8 +46,8 @@ Reproducibility and Second release run).
   differed, because 640 repair buffers sat in other database slots, and it
   was stopped in the ECO stage.
 * d022238 mends that cause (the scan stage deleted buffers in address order).
-  Two tree and global-route stages at different thread counts then wrote
-  byte-equal databases. No development build or clean run of it exists yet,
+  Two runs of the tree, global-route and detailed-route stages in two
+  checkouts then wrote byte-equal databases up to the routed one. No development build or clean run of it exists yet,
   and the committed views are still those of ff14abf's development build.
 
 `scripts/check_clock_rule.py` is the check that holds the clock nets'
@@ -137,8 +137,8 @@ match, and the clock rule's place on ff14abf's layout. These points remain:
   `input_unit.busy`, and with none, hold at FF reads -19.8 ps at 33
   endpoints, at line buffer macro inputs. Shift mode holds its setup bound.
   The misses stand, and no rule or layer was added for them.
-* No clean run has yet shown the detailed route, the ECO and the views
-  repeating (`runs/release_1.3.rst`, section Second release run).
+* No clean run has yet shown the ECO and the views repeating
+  (`runs/release_1.3.rst`, section Second release run).
 * The method of a metal-only change is written in the plan, but no trial
   change was made on this layout. Review items S1, S2 and S4 to S7 stay open
   until the first change runs.
