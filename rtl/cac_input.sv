@@ -93,6 +93,15 @@ module cac_input #(
   logic        stop;
   logic        stop_next;
   logic        close_transfer;
+  logic [8:0]  port_col;
+  logic        port_skip;
+  logic        port_pixel;
+  logic        short_transfer;
+  logic        short_hold;
+  logic        short_hold_next;
+  logic        short_insert;
+  logic        repeat_wait_next;
+  logic        port_clk;
 
   logic        insert;
   logic        insert_pixel;
@@ -211,11 +220,52 @@ module cac_input #(
     end
   end
 
+  // column of the next pixel at the port
+  assign port_pixel = transfer & (pi_sof ? !pi_eof : port_open & !port_skip);
+
+  cac_clock_gate port_gate (
+    .clk         (clk),
+    .enable      (transfer | rst),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (rst) begin
+      port_col  <= 9'd0;
+      port_skip <= 1'b0;
+    end else if (pi_sof) begin
+      port_col  <= pi_eol ? 9'd0 : 9'd1;
+      port_skip <= 1'b0;
+    end else if (port_pixel) begin
+      port_col  <= pi_eol ? 9'd0 : port_col + 9'd1;
+      port_skip <= !pi_eol & (port_col == 9'd511);
+    end else if (pi_eol) begin
+      port_skip <= 1'b0;
+    end
+  end
+
+  // A word that ends a short line stops the input from its transfer until
+  // only the last repeated position is left, so that no later word waits in
+  // the input buffer through the repetition.
+  assign short_transfer = port_pixel & pi_eol & !pi_eof & (pi_sof | (port_col != 9'd511));
+  assign short_insert = insert_pixel & head_eol & !head_eof & !column_last;
+  assign short_hold_next = short_hold ? !short_insert : short_transfer;
+  assign repeat_wait_next = (mode_next == REPEAT) & (insert ? (next_col != 9'd510) : (next_col != 9'd511));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      short_hold <= 1'b0;
+    end else begin
+      short_hold <= short_hold_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || early_reset) begin
       pi_ready <= 1'b0;
     end else begin
-      pi_ready <= !stop_next & (mode_next != REPEAT) & !tail_valid_next;
+      pi_ready <= !stop_next & !short_hold_next & !repeat_wait_next & !tail_valid_next;
     end
   end
 
