@@ -169,20 +169,23 @@ PARASITICS := build/signoff/chert_cac/parasitics
 crosstalk: $(PARASITICS)/SS.spef $(PARASITICS)/FF.spef
 	python3 scripts/crosstalk_bound.py $(ECO)/6_final.odb $(PARASITICS) build/crosstalk
 
-# the project's own checks on the final layout, each figure in $(CHECKS)/NAME.txt
+# The project's own checks on the final layout, each figure in $(CHECKS)/NAME.txt. Every check runs
+# whatever an earlier one returned, and the target fails at the end if any failed.
 checks: eco
 	mkdir -p $(CHECKS)
+	status=0; \
 	python3 scripts/check_floorplan.py --config flow/config.mk \
-		--floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_3_place_gp.def | tee $(CHECKS)/floorplan.txt
-	python3 scripts/reset_xcheck.py | tee $(CHECKS)/reset_xcheck.txt
-	python3 scripts/scan_shift.py $(ECO)/6_final.odb | tee $(CHECKS)/scan_shift.txt
-	python3 scripts/clock_gate_share.py $(ECO)/6_final.odb | tee $(CHECKS)/clock_gate_share.txt
-	python3 scripts/slvt_share.py $(ECO)/6_final.odb | tee $(CHECKS)/slvt_share.txt
-	python3 scripts/power_ratio.py --odb $(ECO)/6_final.odb | tee $(CHECKS)/power_ratio.txt
-	python3 scripts/clock_tree.py --odb $(ECO)/6_final.odb --parasitics $(PARASITICS) | tee $(CHECKS)/clock_tree.txt
-	python3 scripts/spare_cells.py $(ECO)/6_final.odb $(RESULTS)/spare_cells.tsv | tee $(CHECKS)/spare_cells.txt
-	python3 scripts/check_clock_rule.py $(ECO)/6_final.odb | tee $(CHECKS)/clock_rule.txt
-	python3 scripts/shift_paths.py --netlist $(ECO)/6_final.v --work $(CHECKS)/shift_paths | tee $(CHECKS)/shift_paths.txt
+		--floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_3_place_gp.def | tee $(CHECKS)/floorplan.txt || status=1; \
+	python3 scripts/reset_xcheck.py | tee $(CHECKS)/reset_xcheck.txt || status=1; \
+	python3 scripts/scan_shift.py $(ECO)/6_final.odb | tee $(CHECKS)/scan_shift.txt || status=1; \
+	python3 scripts/clock_gate_share.py $(ECO)/6_final.odb | tee $(CHECKS)/clock_gate_share.txt || status=1; \
+	python3 scripts/slvt_share.py $(ECO)/6_final.odb | tee $(CHECKS)/slvt_share.txt || status=1; \
+	python3 scripts/power_ratio.py --odb $(ECO)/6_final.odb | tee $(CHECKS)/power_ratio.txt || status=1; \
+	python3 scripts/clock_tree.py --odb $(ECO)/6_final.odb --parasitics $(PARASITICS) | tee $(CHECKS)/clock_tree.txt || status=1; \
+	python3 scripts/spare_cells.py $(ECO)/6_final.odb $(RESULTS)/spare_cells.tsv | tee $(CHECKS)/spare_cells.txt || status=1; \
+	python3 scripts/check_clock_rule.py $(ECO)/6_final.odb | tee $(CHECKS)/clock_rule.txt || status=1; \
+	python3 scripts/shift_paths.py --netlist $(ECO)/6_final.v --work $(CHECKS)/shift_paths | tee $(CHECKS)/shift_paths.txt || status=1; \
+	exit $$status
 
 # Every run of a check goes on, so that one miss does not hide the others, and the target fails
 # at the end if the sign-off run or any check failed. The checks run four at a time. The bad power
