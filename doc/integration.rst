@@ -327,8 +327,13 @@ Event                                                        Cycles of ``clk``
                                                              rising edges
 ============================================================ ========================
 
-Words accepted after ``rst_n`` falls and before ``pi_ready`` falls are
-discarded. A stalled output pixel is lost without a transfer, and a frame
+Counts are of rising edges after the change of ``rst_n``, up to the edge after
+which the output has its new value.
+
+Until ``pi_ready`` and ``po_valid`` fall, the reset has not reached the logic
+behind them: a pixel transferred then is a correct pixel of the cut frame,
+and a word accepted then is cleared with the frame or packet in progress.
+From then on no transfer takes place until the reset has ended. A stalled output pixel is lost without a transfer, and a frame
 cut by a reset ends without ``po_eof``. After reset the input discards words
 until a packet header or the first pixel of a frame, and the configuration
 is at its reset values with no grid in use.

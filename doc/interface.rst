@@ -72,8 +72,10 @@ A frame is closed by the first of these events:
 Input lines that do not have 512 pixels are corrected as follows.
 
 * Short line: a pixel with ``pi_eol`` at a column below 511 ends its line. The
-  line is completed by repeating that pixel up to column 511. During the
-  repetition ``pi_ready`` is low.
+  line is completed by repeating that pixel up to column 511. ``pi_ready`` is
+  low from the transfer of that pixel until the repetition ends, also while
+  the pixel waits in the input buffer, so after a line that ends at column c
+  the next word is transferred at the earliest 512 - c edges after it.
 * Long line: a pixel at column 511 without ``pi_eol`` ends its line anyway.
   The words after it are discarded up to and including the next word with
   ``pi_eol``. A discarded word with ``pi_eof`` closes the frame, and a word
@@ -253,7 +255,7 @@ reset during a flush or drain  The closed frame is cut. Its pixels not yet
 reset with the output stalled  ``po_valid`` falls within the time given under
                                Reset, without a transfer. The stalled pixel
                                is lost, and no pixel of the cut frame is
-                               transferred after reset.
+                               transferred once ``po_valid`` has fallen.
 ============================== =============================================
 
 Function
@@ -276,20 +278,34 @@ Timing of the streams
 Item                       Value
 ========================== ==================================================
 throughput                 one input and one output pixel a cycle inside a
-                           frame
+                           frame. A word with ``pi_sof`` that ends a packet
+                           is read one cycle late, so ``pi_ready`` is low
+                           for one cycle two words after it, and columns 0
+                           and 1 of such a frame take 2581 cycles. A header
+                           that cuts a packet is read one cycle late in the
+                           same way.
+other words                outside a repetition, flush and drain, every word
+                           is accepted one a cycle, including packet words,
+                           stray words and the words discarded after a long
+                           line, apart from the one-cycle delay after a
+                           word with ``pi_sof`` that ends a packet
 pixel latency              2580 cycles from input transfer to output
                            transfer at full rate, limit 2584
 pipeline hold-up           output pixel p is transferred at most 19 cycles
-                           after the input (or flush advance) at p + 2565,
-                           when ``po_ready`` is high
+                           after the input at p + 2565 when ``po_ready`` is
+                           high from that input until the transfer. The
+                           k-th repeated or flush position counts as an
+                           input k cycles after the word that ends its line
+                           or closes the frame, when ``po_ready`` has been
+                           high since that word.
 gap between frames         the closed frame's flush and drain, about 2580
                            cycles, before the next word is accepted
 grid interpolation lead    none visible at the ports
 ========================== ==================================================
 
 ``pi_ready`` can fall at any cycle. Upstream must hold ``pi_valid`` and the
-word until it is accepted. ``po_valid`` is never withdrawn without a transfer,
-except by a reset.
+word until it is accepted or ``rst_n`` falls. ``po_valid`` is never withdrawn
+without a transfer, except by a reset.
 
 Reset
 -----
@@ -310,10 +326,17 @@ and ``po_eof`` low                        at most 4 rising edges; they stay
                                           low until the first output pixel
 ========================================= ===================================
 
-Words accepted after ``rst_n`` falls and before ``pi_ready`` falls are
-discarded. Reset clears every frame and packet in progress, the pipeline, the
-output buffer, the configuration (to the reset values above) and the
-grid-valid flag. A word held after a closed frame (a first pixel or header
+Counts are of rising edges after the change of ``rst_n``, up to the edge after
+which the output has its new value.
+
+Until ``pi_ready`` and ``po_valid`` fall, the reset has not reached the logic
+behind them: a pixel transferred then is a correct pixel of the cut frame,
+and a word accepted then is cleared with the frame or packet in progress.
+From then on no transfer takes place until the reset has ended.
+
+Reset clears every frame and packet in progress, the pipeline, the output
+buffer, the configuration (to the reset values above) and the grid-valid
+flag. A word held after a closed frame (a first pixel or header
 that closed it) is discarded with the frame. The grid memory keeps its contents, but they are not used
 until a complete grid packet arrives. After reset the input discards words
 until a header or a first pixel, as described above, so the first word

@@ -219,7 +219,11 @@ selects and the pass-through. Doing the whole clamp in OUT1 measured about
 
 A word transferred at edge E is in IN1 at E and in IN2 at E+1. It reaches
 OUT2 at E+13, the port register at E+14 and is transferred at E+15, which
-with the window lag of 2565 gives the 2580 cycles. To keep the latency at
+with the window lag of 2565 gives the 2580 cycles. A word with ``pi_sof``
+that ends a packet (a truncated or overlong packet, or a header that cuts
+one) is the exception. ``PACKET`` and ``PACKET_SKIP`` return to ``IDLE`` on
+it without taking it, so it reaches IN2 at E+2, and columns 0 and 1 of a
+frame that it starts take 2581 cycles. To keep the latency at
 that figure, ``pipe_en`` is computed from the input transfer of the current
 cycle, so ``pi_valid`` has a path into the ``pipe_en`` registers inside
 cac_input.
@@ -247,6 +251,14 @@ valid pixel. After the drain there are two quiet cycles in which the line
 store reads pair 0 for the next frame. The next word is accepted once the
 frame's last pixel has entered the output buffer and those cycles have
 passed, so back-to-back frames keep the latency of 2580 cycles.
+
+A short line is completed by repeated advances in the same way, up to column
+511. The port counts the columns of the pixels that it takes, so the pixel
+that ends a short line stops the input at its own transfer. ``pi_ready``
+stays low while that pixel waits in the input buffer and through its
+repetition, until only column 511 is left. The next word is then taken at
+the edge of the last repeated advance and inserted at the edge after it, so
+a short line costs no cycle.
 
 Output buffer
 ~~~~~~~~~~~~~
@@ -652,8 +664,8 @@ the grid macro, and the reset synchronizer and scan ends at the west end by
 their pins.
 
 Pins on the north and south edges are on M5, and on the west edge on M4.
-Signals route on M1 to M7. The supply grid has M1 and M2 followpins, M5 and
-M6 straps, and a mesh on M8 and M9 whose M9 straps are the block's supply
+Signals route on M1 to M7. The supply grid has M1 and M2 followpins, M5, M6
+and M7 straps, and a mesh on M8 and M9 whose M9 straps are the block's supply
 pins. Static drop is at most 2% on each rail. Sign-off adds 2.0 mW to each
 line macro's Liberty power and 0.3 mW to the grid macro's, and the grid is
 sized for that sum.
