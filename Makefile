@@ -350,7 +350,7 @@ check-shift-paths-bad: eco
 		> $(SHIFT_BAD)/report.txt; test $$? -eq 1
 	grep "MISS .*$$(sed 's/[][$$.]/\\&/g' $(SHIFT_BAD)/cut.txt) has no hold check at FF in shift" $(SHIFT_BAD)/report.txt
 
-# The tall test's frame of 2320 lines takes 1.19 million cycles, about twice the eleven sign-off
+# The tall test's frame of 2320 lines takes 1.19 million cycles, more than the twelve sign-off
 # runs together, so it stays out of the sign-off runs, which the gate-level and mutant checks
 # repeat many times.
 BENCH := build/bench
@@ -389,6 +389,14 @@ bench-bad:
 	sed -i "s/LAST_GRID_ROW = 12'd2304;/LAST_GRID_ROW = 12'd2303;/" $(BENCH_BAD)/row_clamp/rtl/cac_grid_interp.sv
 	grep -q "12'd2303" $(BENCH_BAD)/row_clamp/rtl/cac_grid_interp.sv
 	$(call bench_fails,row_clamp,tall,row 230[4-9])
+	$(call bench_copy,gap)
+	sed -i 's/pi_ready <= !stop_next & !short_hold_next & /pi_ready <= !stop_next \& /' $(BENCH_BAD)/gap/rtl/cac_input.sv
+	grep -q 'pi_ready <= !stop_next & !repeat_wait_next' $(BENCH_BAD)/gap/rtl/cac_input.sv
+	$(call bench_fails,gap,short_lines,word taken 1 cycles after the one before)
+	$(call bench_copy,timed)
+	sed -i '0,/^l 2580 2580$$/s//l 2581 2581/' $(BENCH_BAD)/timed/tb/vectors/short_lines.out
+	grep -q '^l 2581 2581$$' $(BENCH_BAD)/timed/tb/vectors/short_lines.out
+	$(call bench_fails,timed,short_lines,left 2580 cycles after its input word)
 
 clean:
 	rm -rf $(BUILD)

@@ -56,7 +56,8 @@
       "+test=reset",
       "+test=malformed",
       "+test=edges",
-      "+test=grid_config"
+      "+test=grid_config",
+      "+test=short_lines"
     ],
     "timescale": "1ns/1ps"
   },

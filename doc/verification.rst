@@ -32,6 +32,11 @@ last-pixel stall  in the ``po_ready`` pattern that falls with each frame's
                   last pixel, a last pixel is transferred without a stall
 stalled reset     a reset that the vectors place on a stalled output finds no
                   output word waiting
+timed latency     an output word marked as timed leaves outside the window
+                  of cycles that the vectors give after the transfer of its
+                  own timed input word, or either has no partner
+transfer gap      the word after a marked word is taken outside the window
+                  of cycles that the vectors give after that word's transfer
 ================= ===========================================================
 
 The drain point is set on every closed frame of every run.
@@ -75,10 +80,19 @@ grid_config            partial grid after reset, complete grid,
 tall                   one frame of 2320 lines over node rows 0 to 9 and the
                        row clamp at 2304, with a different value at every
                        node, compared in full
+short_lines            full rate with short lines of 1 to 511 pixels, a
+                       first line of 100 pixels at the reset values and a
+                       first line of one pixel, every pixel held to exactly
+                       2580 cycles and every next word to exactly 512 - c
+                       edges after a line that ends at column c; then short
+                       lines whose last pixel meets a 100-cycle output stall
+                       at each depth of the input buffer, the next word held
+                       to at least 512 - c edges and the outputs after the
+                       stalls to the hold-up bound
 ====================== ======================================================
 
 The tall run is not among the sign-off runs. Its 1.19 million cycles take
-about 8 s, more than the 6.5 s of the eleven other runs together, and the gate-level and
+about 8 s, more than the other runs together, and the gate-level and
 mutant checks repeat every run many times. ``make bench-tall`` runs it on the
 RTL, built by ``scripts/bench_run.py`` with behavioural models of the clock
 gate and the two macros.
@@ -179,11 +193,16 @@ row checksum      the CRC of one row of the 520-line frame     edges
 stalled reset     a stalled reset placed inside a              reset
                   configuration packet, with no output word
 tall run          the grid's row clamp at 2303 instead of 2304 tall
+transfer gap      the input unit without its short-line hold,  short_lines
+                  so the word after a short line is taken one
+                  cycle after it
+timed latency     the first latency window of the run at 2581  short_lines
+                  cycles instead of 2580
 ================= ============================================ ==============
 
 With the first copy only the drain point fails, and with the second only the
 overlap. The scoreboard finds every output word as expected in both. The
-row clamp copy passes the eleven sign-off runs in the same build.
+row clamp copy passes the other sign-off runs in the same build.
 
 Gate-level simulation
 ---------------------

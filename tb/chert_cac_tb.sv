@@ -177,6 +177,13 @@ module chert_cac_tb;
 
     if (input_cycles.size() != 0)
       fail($sformatf("%0d measured input pixels never came out", input_cycles.size()));
+    if (timed_cycles.size() != 0)
+      fail($sformatf("%0d timed input words never met their outputs", timed_cycles.size()));
+    if (timed_words > 0)
+      $display("timed %0d output words, %0d to %0d cycles after their input words", timed_words, timed_min,
+               timed_max);
+    if (gap_checks > 0)
+      $display("%0d transfer gaps checked", gap_checks);
     if (measured_frames > 0) begin
       $display("FIGURE pixels_per_cycle %0.4f", pixels_per_cycle_min);
       $display("FIGURE latency_cycles %0d", latency_max);

@@ -45,6 +45,11 @@ module tb_input_driver
   // drain point that the output must have reached when the next word is taken
   int          drain_due = 0;
 
+  // cycles from the last transfer within which the next word must be taken, no upper bound at 0
+  bit          gap_due = 0;
+  int          gap_low = 0;
+  int          gap_high = 0;
+
   logic        valid_next = 1'b0;
   logic [29:0] data_next = '0;
   logic [2:0]  markers_next = '0;
@@ -76,6 +81,15 @@ module tb_input_driver
     end
   endtask
 
+  function automatic void check_gap(int cycles);
+    gap_checks++;
+    if (gap_high == 0 && cycles < gap_low)
+      fail($sformatf("word taken %0d cycles after the one before, expected at least %0d", cycles, gap_low));
+    else if (gap_high > 0 && (cycles < gap_low || cycles > gap_high))
+      fail($sformatf("word taken %0d cycles after the one before, expected %0d to %0d", cycles, gap_low,
+                     gap_high));
+  endfunction
+
   task automatic send(vector_item_t item);
     present(item);
     do
@@ -83,7 +97,13 @@ module tb_input_driver
     while (pi_ready !== 1'b1);
 
     note_progress();
+    if (gap_due) begin
+      check_gap(int'(cycle - last_transfer));
+      gap_due = 0;
+    end
     last_transfer = cycle;
+    if (item.flags[4])
+      timed_cycles.push_back(cycle);
     if (item.flags[3]) begin
       if (load_start_ns == 0.0)
         load_start_ns = $realtime;
@@ -271,6 +291,12 @@ module tb_input_driver
         "o": overlap_mark = item.first;
 
         "z": ready_hold = item.first;
+
+        "t": begin
+          gap_due = 1;
+          gap_low = item.first;
+          gap_high = item.second;
+        end
 
         "r": begin
           hold.delete();

@@ -40,6 +40,10 @@ module tb_output_scoreboard
   int unsigned frame_first_cycle = 0;
   int          frame_transfers = 0;
 
+  // cycles from a timed input word's transfer within which its output must leave
+  int  timed_low = 1;
+  int  timed_high = 0;
+
   initial begin
     ready_mode = 0;
     ready_percent = 0;
@@ -64,6 +68,10 @@ module tb_output_scoreboard
         "m": begin
           ready_mode = expected[pointer].first;
           ready_percent = expected[pointer].second;
+        end
+        "l": begin
+          timed_low = expected[pointer].first;
+          timed_high = expected[pointer].second;
         end
         default: fail($sformatf("unknown expected directive %c", expected[pointer].op));
       endcase
@@ -99,6 +107,25 @@ module tb_output_scoreboard
         pixels_per_cycle_min = rate;
       measured_frames++;
     end
+  endfunction
+
+  function automatic void check_timing();
+    int cycles;
+
+    if (timed_cycles.size() == 0) begin
+      fail($sformatf("%s: timed output without a timed input word", position()));
+      return;
+    end
+    cycles = int'(cycle - timed_cycles.pop_front());
+    if (cycles < timed_low || cycles > timed_high)
+      fail($sformatf("%s: left %0d cycles after its input word, expected %0d to %0d", position(), cycles,
+                     timed_low, timed_high));
+
+    if (timed_words == 0 || cycles < timed_min)
+      timed_min = cycles;
+    if (timed_words == 0 || cycles > timed_max)
+      timed_max = cycles;
+    timed_words++;
   endfunction
 
   function automatic void check_transfer();
@@ -151,6 +178,9 @@ module tb_output_scoreboard
 
     if (item.flags[3])
       measure(item);
+
+    if (item.flags[4])
+      check_timing();
 
     if (ready_mode == READY_LAST && item.flags[0] && stalled_edges == 0)
       fail($sformatf("%s: the last pixel was taken in its first cycle, without the stall of READY_LAST", position()));

@@ -2,11 +2,12 @@
 
 package tb_vectors_pkg;
 
-  // flags hold sof, eol and eof in bits 2 to 0, and bit 3 marks a pixel that counts for the figures
+  // flags hold sof, eol and eof in bits 2 to 0, bit 3 marks a pixel that counts for the figures,
+  // and bit 4 a word whose transfer an output is timed against
   typedef struct packed {
     logic [7:0]  op;
     logic [29:0] data;
-    logic [3:0]  flags;
+    logic [4:0]  flags;
     int          first;
     int          second;
   } vector_item_t;
@@ -42,6 +43,13 @@ package tb_vectors_pkg;
   int          measured_frames = 0;
   real         load_start_ns = 0.0;
   real         load_end_ns = 0.0;
+
+  // transfer cycles of the timed input words not yet met by their outputs
+  int unsigned timed_cycles[$];
+  int          timed_words = 0;
+  int          timed_min = 0;
+  int          timed_max = 0;
+  int          gap_checks = 0;
 
   function automatic void fail(string message);
     error_count++;
@@ -106,7 +114,7 @@ package tb_vectors_pkg;
       item = '0;
       item.op = line[0];
       item.data = data[29:0];
-      item.flags = flags[3:0];
+      item.flags = flags[4:0];
       item.first = first;
       item.second = second;
       items.push_back(item);
