@@ -717,10 +717,13 @@ group's centroid is the seed of a cluster. The cluster sits at the spot within
 placement has the fewest pins in a 5 by 5 um bin. There is no congestion map
 at that stage, and the pin density is its stand-in. A seed among the line
 macros' channels may have no room within 10 um, and its cluster then takes
-the nearest spot with room within 20 um. With the global placement
-of release 1.2 this gives 24 clusters: window 5, gather 5, resampler 4, line
-buffer 3, grid interpolator 2, detail 2, and one each for the configuration,
-input and output units. The line buffer's registers stand in the channels of
+the nearest spot with room within 20 um. Registers in the channels on both
+sides of a macro can put the seed on the macro itself. Such a seed is first
+moved straight south to the edge of the macro's halo, into the rows below
+the macro row, so that the channels stay free for the staging registers and
+hold buffers. With the global placement of release 1.4 this gives 25
+clusters: window 5, gather 5, resampler 4, line buffer 4, grid interpolator
+2, detail 2, and one each for the configuration, input and output units. The line buffer's registers stand in the channels of
 six regions, so it gets clusters in the west group as well as the east. A
 change may use the cluster of another unit when that is nearer. The count and
 places are measured on each run, and ``scripts/spare_cells.py`` reports the

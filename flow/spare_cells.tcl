@@ -141,6 +141,7 @@ namespace eval ::spare_cells {
     lappend blockages [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
       [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
   }
+  set macro_count [llength $blockages]
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -227,6 +228,18 @@ namespace eval ::spare_cells {
     set sx [expr {round($sx / [llength $group])}]
     set sy [expr {round($sy / [llength $group])}]
     set cluster ${unit}_$k
+
+    # Registers in the channels on both sides of a macro can average to a seed on the macro itself.
+    # Such a seed moves straight south to the edge of the macro's halo, into the rows below the
+    # macro row, so that the channels stay free for the staging registers and hold buffers.
+    foreach blockage [lrange $blockages 0 [expr {$macro_count - 1}]] {
+      lassign $blockage bx0 by0 bx1 by1
+      if {$sx > $bx0 && $sx < $bx1 && $sy > $by0 && $sy < $by1} {
+        puts [format "spare cells: %s seed (%.2f, %.2f) um lies on a macro, moved to y = %.2f um" $cluster \
+          [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}] [expr {double($by0) / $dbu}]]
+        set sy $by0
+      }
+    }
 
     # cells in packing order, each tie driver ahead of the at most tie_fanout input pins that it holds
     set cells {}
