@@ -163,13 +163,13 @@ revision, on the RTL at the commit that the README's target table names.
 ======================== ============ ==========
 Figure                   Result       Bar
 ======================== ============ ==========
-bench runs               11 of 11     all
+bench runs               12 of 12     all
 pixels per cycle         1.0          >= 0.999
 latency                  2580 cycles  <= 2584
-line coverage            99.3%        >= 90%
-branch coverage          96.9%        >= 90%
+line coverage            99.0%        >= 90%
+branch coverage          96.7%        >= 90%
 mutants, all modules     26 of 30     >= 26
-mutants, control logic   17 of 20     >= 14
+mutants, control logic   18 of 20     >= 14
 ======================== ============ ==========
 
 Checks on broken copies
@@ -229,11 +229,13 @@ check passed on the final layout.
 Surviving mutants
 -----------------
 
-Each survivor was applied by hand to a copy of the RTL and run against the
-eleven runs and against a further set of resets in every phase, grid packets
-straight after a frame, one- and two-line frames and offsets of +48 with
-fractional dy, from four random start states. None was caught. The reasons
-below say why no port can show them.
+Each survivor was applied by hand to a copy of the RTL of release 1.3 and run
+against its eleven runs and against a further set of resets in every phase,
+grid packets straight after a frame, one- and two-line frames and offsets of
++48 with fractional dy, from four random start states. None was caught. The
+same six survive on the RTL of release 1.4 with the short_lines run, and
+that hand run was not repeated on it. The reasons below say why no port can
+show them.
 
 ============================================ ================================
 Mutant                                       Why no port shows it
@@ -260,9 +262,6 @@ input: ``begin_frame`` ignores               Needs an empty head with a stale
 ``head_valid``                               first pixel in IDLE while
                                              ``pipe_en`` is high, which no
                                              input sequence reaches.
-input: ``repeat_closing`` inverted for a     The flag is read only in the
-first pixel at column 0                      repeat state, and every entry to
-                                             that state sets it first.
 grid interpolator: issue without             The extra steps happen outside a
 ``frame_active``                             frame or in the frame-start
                                              cycle, which clears the queue and
