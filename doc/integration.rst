@@ -11,10 +11,8 @@ the Chert-CAC plan. These notes give what the chip top needs to place,
 supply, connect and time the macro.
 
 Each measured figure below names the run that made it. Unless a section
-says otherwise, they come from the first release 1.3 run, of commit 82479ad
-(runs/release_1.3.rst). Release 1.3 is not signed off, and the committed
-views are those of a development build of commit ff14abf, whose layout a
-clean run has not yet repeated.
+says otherwise, they come from the release 1.4 run of commit 6b4268b
+(runs/release_1.4.rst), whose clean build wrote the committed views.
 
 Views
 -----
@@ -92,9 +90,9 @@ for views made for its driver.
 
 ``make readback`` holds every arc of the models to the block's own derated
 timing of the same port on the final layout, at SS and FF in both modes, with
-a tolerance of 3 ps, or 10 ps where the model is pessimistic. On the
-development build of ff14abf every one of the 2,800 arcs lies between +0.0
-and +4.8 ps (runs/release_1.3.rst, section Second release run). The method
+a tolerance of 3 ps, or 10 ps where the model is pessimistic. In the release
+1.4 run every one of the 2,800 arcs lies between +0.0 and +2.7 ps
+(runs/release_1.4.rst). The method
 is described in runs/views_readback.rst.
 
 Hand-off constraints
@@ -118,7 +116,7 @@ Liberty and the release 1.2 shift constraints, which held ``scan_en`` at 1,
 9,832 of the 9,871 flops and all ten macros went unclocked (run record Shift
 mode with scan_en free).
 
-The macro holds 24 clusters of spare cells, 696 cells with their inputs tied
+The macro holds 25 clusters of spare cells, 725 cells with their inputs tied
 low and their outputs open, for metal-only changes of a later release (Chert-CAC
 plan, sections Spare cells and Metal-only changes). They add nothing at the
 ports. A metal-only change keeps the outline, the pins and their order, the
@@ -254,9 +252,9 @@ outline does not reach them. The top connects on the pin shapes themselves
 mirrored with the rest of the macro.
 
 The static drop inside the macro, with the M9 pins taken as ideal sources, was
-1.37% (9.6 mV) on the worse rail in the sign-off of the release run of
-commit 82479ad (runs/release_1.3.rst), against the block's limit of 2% on
-each rail. That run drew 62.05 mW on the workload at the
+1.16% (8.1 mV) on the worse rail in the sign-off of the release 1.4 run of
+commit 6b4268b (runs/release_1.4.rst), against the block's limit of 2% on
+each rail. That run drew 61.78 mW on the workload at the
 typical corner, of which 32.37 mW were the macros with their estimated power
 added (see Estimates). The top's own drop from its bumps to the M9 straps
 comes on top of the block's figure. The chip's supply budget must therefore
@@ -267,8 +265,8 @@ Clock and reset
 ---------------
 
 ``clk`` enters on the west edge (east edge in an MY instance). The mean clock
-arrival at the registers was 319 ps at SS in the sign-off of the release run
-of commit 82479ad (runs/release_1.3.rst). The port budgets
+arrival at the registers was 313 ps at SS in the sign-off of the release 1.4
+run of commit 6b4268b (runs/release_1.4.rst). The port budgets
 below count from that mean arrival, and every register on a port path lies
 within 5% of the period of it.
 
@@ -294,7 +292,7 @@ so the top needs no synchronizer of its own. The functional constraints
 bound the path from the pin to the first synchronizer stage by 889 ps,
 without the clock latency, and give it no hold check. The timing models
 carry that path as a setup arc of ``rst_n``, the pin's delay to the first
-synchronizer stage plus that flop's setup time, which is 57 ps at SS and 35
+synchronizer stage plus that flop's setup time, which is 54 ps at SS and 33
 ps at FF for a 20 ps transition at the pin. The top bounds its own reset net
 in the same form, so that the two add up to the block's bound. For an
 instance ``u_cac0`` whose reset comes from the top's port ``chip_rst_n``,
@@ -342,25 +340,25 @@ Scan
 ----
 
 There are eight chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the
-west edge, 9,871 flops in all. Every flop is an SDFH cell, whose scan input is
+west edge, 9,882 flops in all. Every flop is an SDFH cell, whose scan input is
 fed from the previous flop's inverted output (QN), so a chain with an odd
 number of flops inverts. The lengths and inversions below are those of the
-final netlist of the release run of commit 82479ad (runs/release_1.3.rst), as
-``scripts/scan_shift.py`` prints them in ``make checks``. That check also
-shifts every chain in simulation. The 96 spare flops of the macro are on no
+final netlist of the release 1.4 run of commit 6b4268b (runs/release_1.4.rst),
+as ``scripts/scan_shift.py`` prints them in ``make checks``. That check also
+shifts every chain in simulation. The 100 spare flops of the macro are on no
 chain, since their clocks are tied low.
 
 ===== ===== =============
 Chain Flops Inverting
 ===== ===== =============
-0     1,233 yes
-1     1,234 no
-2     1,234 no
-3     1,234 no
-4     1,234 no
-5     1,234 no
-6     1,234 no
-7     1,234 no
+0     1,235 yes
+1     1,235 yes
+2     1,235 yes
+3     1,236 no
+4     1,235 yes
+5     1,235 yes
+6     1,235 yes
+7     1,236 no
 ===== ===== =============
 
 Shift runs at 100 MHz (10 ns) with ``scan_en`` high, which also opens every
@@ -388,8 +386,8 @@ setup, with its hold check at the launch edge. The tree behind ``scan_en``
 was built and repaired to that rule, and one shift period covers the 11
 periods of 889 ps. The timing models carry the arcs of ``scan_en``, measured
 on the final layout with no case analysis. With a 20 ps transition at
-``clk``, ``scan_en`` must arrive 652 ps before the rising edge at the ``clk``
-pin at SS (427 ps at FF) and hold for 247 ps after it (160 ps at FF), so a
+``clk``, ``scan_en`` must arrive 939 ps before the rising edge at the ``clk``
+pin at SS (577 ps at FF) and hold for 238 ps after it (161 ps at FF), so a
 top that times its shift mode with the models checks the rule above against
 the macro's own tree.
 
@@ -399,8 +397,8 @@ Power
 The standard-cell power at full load, idle and half rate, and the shares that
 the Chert-CAC verification document (section Power at idle and half rate)
 judges against their limits, are given below. They were computed at the
-typical corner on the final netlist of the release run of commit 82479ad
-(runs/release_1.3.rst), whose ``make views`` writes the activity of every
+typical corner on the final netlist of the release 1.4 run of commit 6b4268b
+(runs/release_1.4.rst), whose ``make views`` writes the activity of every
 window into ``build/views/activity/`` with the power report beside it. Full
 load and half rate are taken in the steady window of the first frame, and idle
 in the idle cycles after reset. The macros are left out of the shares.
@@ -409,13 +407,13 @@ in the idle cycles after reset. The macros are left out of the shares.
 Figure         Power (mW)        Share of full     Limit
                                  load
 ============== ================= ================= ===============
-full load      40.38             100%
+full load      40.06             100%
 idle           1.74              4.3%              at most 15%
-half rate      21.93             54.3%             at most 60%
+half rate      21.73             54.2%             at most 60%
 ============== ================= ================= ===============
 
 Over the whole loaded runs, which include each frame's fill and flush, the
-shares were 5.1% at idle and 60.9% at half rate in the same run. These are
+shares were 5.2% at idle and 60.9% at half rate in the same run. These are
 printed for comparison and are not judged.
 
 Estimates

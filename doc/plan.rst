@@ -755,8 +755,8 @@ one flop longer. If it is not spliced, its bit is not covered by scan. The
 unused spares are untestable by scan, which costs no coverage of the
 function.
 
-Spares count in every figure of the layout. At 24 clusters they add
-108 um² of cells (0.39% of the core) to the starting utilization, their 96
+Spares count in every figure of the layout. At 25 clusters they add
+113 um² of cells (0.41% of the core) to the starting utilization, their 100
 flops count as ungated flops and their cells as non-SLVT cells, and they are
 on no chain. ``scripts/spare_cells.py`` reports them on the final layout by
 type and cluster and fails if one is missing, moved from its cluster,
