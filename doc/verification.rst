@@ -209,9 +209,8 @@ Gate-level simulation
 
 Every run also passes on the synthesized netlist and on the final netlist of
 the routed layout, with cells from their Liberty views and no delays, from
-three random start states and from all ones (22 of 22 items of the gatesim
-check in the whole sign-off runs of ``runs/first_signoff.rst`` and
-``runs/timing_eco.rst``).
+three random start states and from all ones (24 of 24 items of the gatesim
+check in the whole sign-off run of ``runs/release_1.4.rst``).
 
 The rtl check proves the final netlist against the RTL register by register.
 In those runs it failed on 625 of 10,068 registers. Every point was a

@@ -23,3 +23,5 @@ release_1.0 4888200,sign-off (ECO variant),6.7,0.0,3.3,0,0,8672,56205
 release_1.1 afa5a1d,sign-off (ECO variant),6.7,0.0,3.3,0,0,8672,56205
 release_1.2 71ca735,sign-off (ECO variant),12.8,0.0,8.8,0,0,8307,52827
 release_1.3 82479ad,sign-off (ECO variant),24.6,0.0,4.4,0,0,8448,53855
+release_1.4 29b634e,global placement (stopped in spare-cell insertion),,,,,,,
+release_1.4 6b4268b,sign-off (ECO variant),6.5,0.0,8.8,0,0,8416,53657
