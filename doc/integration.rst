@@ -281,8 +281,8 @@ Ports                                Direction    Budget outside the macro
 
 The chip's clock tree balances the macro's ``clk`` pin to the macro's
 insertion delay, the mean latest arrival of the rising clock edge over all of
-its clock sinks. It is 342.2 ps at SS and 223.4 ps at FF in both modes, on the
-final layout of the release run of commit 82479ad (runs/release_1.3.rst). It
+its clock sinks. It is 335.6 ps at SS and 216.4 ps at FF in both modes, on the
+final layout of the release 1.4 run of commit 6b4268b (runs/release_1.4.rst). It
 carries the late derate of 5%, so it lies above the mean arrival that the port
 budgets count from. The spread over the sinks is given in the Chert-CAC plan,
 section Clocking, reset and test.
@@ -370,8 +370,8 @@ operation the top must hold ``scan_en`` low.
 
 The shift constraints hold no value on ``scan_en``, so sign-off times every
 change of ``scan_en`` into and out of shift against the 10 ns clock. Its setup
-and hold are checked at the SE pin of each of the 9,871 scan flops and of each
-of the 407 clock gates (the 142 gates of the RTL and the 265 clones that the
+and hold are checked at the SE pin of each of the 9,882 scan flops and of each
+of the 393 clock gates (the 143 gates of the RTL and the 250 clones that the
 tree stage made), at SS, TT and FF. The top must therefore change ``scan_en``
 only while the clock runs at the shift period, within 4,000 ps after the mean
 arrival of a rising clock edge, and let a full shift period of 10 ns pass

@@ -549,9 +549,9 @@ each mode with its own constraints. Insertion delay is the latest arrival of
 the rising edge of ``clk`` at a sink, counted from the ``clk`` pin with the
 late derate of 5%. Skew is the spread from the earliest to the latest sink.
 It also gives the worst and mean transition at the clock pins of each leaf.
-On the final layout of release 1.3 (runs/release_1.3.rst) the mean insertion
-is 342.2 ps at SS and 223.4 ps at FF, the flop skew 77.4 ps at SS and 54.6 ps
-at FF, and the worst leaf transition 38.9 ps at SS, so the ECO split no leaf.
+On the final layout of release 1.4 (runs/release_1.4.rst) the mean insertion
+is 335.6 ps at SS and 216.4 ps at FF, the flop skew 77.4 ps at SS and 45.5 ps
+at FF, and the worst leaf transition 36.0 ps at SS, so the ECO split no leaf.
 In release 1.2 the ECO split two leaves whose routed transition exceeded
 50 ps, which put their registers one level deeper and the flop skew at
 104.6 ps. Each mode is measured with its own sign-off constraints as they
@@ -857,8 +857,8 @@ cones of the changed registers, back to nets that exist in the layout, are
 the patch. They are mapped by function, not gate by gate: ABC maps each cone
 against a Liberty that holds only the spare types, and a script assigns the
 mapped gates to the nearest unused spares, first of the unit's own clusters,
-then of the nearest cluster of any unit. On the final layout of release 1.3
-every register lies within 47.4 um of a cluster and within 90.6 um of one of
+then of the nearest cluster of any unit. On the final layout of release 1.4
+every register lies within 45.0 um of a cluster and within 133.9 um of one of
 its own unit. Before any edit, the script reports how
 much of each cluster the patch uses and where it would reach farther. A cone
 whose inner nets are lost in synthesis is rebuilt from spares, so a change

@@ -254,3 +254,68 @@ and hold at FF with none, both modes, from sign-off's extraction
 
 Release 1.3 read -120.5 ps at 108 endpoints and -19.8 ps at 33. The misses
 stand, as in release 1.3, and no rule or layer was added for them.
+
+Checks
+------
+
+``make signoff`` then ran the project's targets with ``-k`` and ended with
+exit status 0 at 19:01:23 UTC, 52 minutes after it started. Every check of
+``make checks`` ran and wrote its figures:
+
+=================== ======================================================
+Target              Result
+=================== ======================================================
+``checks``          passed: floorplan, reset, scan shift (8 chains), gated
+                    flops, SLVT share, power ratios, clock tree, spare
+                    cells, clock rule, shift paths
+``checks-bad``      every bad input refused
+``readback``        passed: 2,800 arcs, +0.0 to +2.7 ps (model less block),
+                    none optimistic, the abstract equal to the GDS
+``readback-bad``    both bad views refused
+``crosstalk``       ran (section Crosstalk bound)
+``bench-tall``      passed
+``bench-bad``       every broken copy failed with its check's message
+=================== ======================================================
+
+=================================== ============== ============== ==========
+Figure                              Release 1.3    Release 1.4    Target
+=================================== ============== ============== ==========
+flop skew at SS                     77.4 ps        77.4 ps        100 ps
+flop skew at FF                     54.6 ps        45.5 ps
+mean insertion at SS, derated       342.2 ps       335.6 ps       380 ps
+mean insertion at FF                223.4 ps       216.4 ps
+worst leaf transition at SS         38.9 ps        36.0 ps
+leaves split by the ECO             0              0
+hold buffers                        935            783            1,432
+clock buffers, steady full load     9.17 mW        9.07 mW        13.1 mW
+clock gates, steady full load       1.80 mW        1.72 mW
+standard cells, steady full load    40.38 mW       40.06 mW
+idle share                          4.3%           4.3%           15%
+half-rate share                     54.3%          54.2%          60%
+starting utilization, with spares   53.6%          53.5%          53%
+SLVT share, with spares             10.0%          8.5%           32%
+gated flops, with spares            98.6%          98.6%          90%
+gated flops, no spares              99.6%          99.6%
+scan chains                         1,233 or 1,234 1,235 or 1,236
+spare cells, clusters               696, 24        725, 25
+register to nearest cluster, max    47.4 um        45.0 um
+register to own unit's cluster, max 90.6 um        133.9 um
+clock rule, places closer           0              0
+=================================== ============== ============== ==========
+
+The tree has 9 trunk buffers, 44 tap buffers, 991 leaf buffers, 14 delay
+buffers, 143 clock gates and 250 gate clones (release 1.3: 42 taps, 1,023
+leaves, 6 delay buffers, 142 gates, 265 clones). The longest distance from a
+register to a cluster of its own unit is the grid interpolator's, 133.9 um,
+since its two clusters stand in regions 6 and 7 and 12 of its registers
+lie in regions 3 to 5.
+
+``scripts/check_clock_rule.py`` measured the 56 nets under
+``clock_double_spacing`` and found no place closer than the rule on any
+layer, so the pending row of release 1.3's development build was removed.
+The router's taper near a rule net's own pins is not prevented by the flow.
+
+The figures of the SE pins of release 1.3 (4,930 ps setup at SS and 16.0 ps
+hold at FF, worst) were not measured again on this layout. Every link of the
+eight chains is timed for setup and hold at SS, TT and FF
+(``shift_paths.txt``).
