@@ -209,7 +209,11 @@ Sign-off
    FAIL  test=edges  test edges: 301675 cycles, 279552 output words checked, 1 errors  (log build/bench/bad/checksum/work/run.test=edges.log)
 
 The recorded run passed every check, and ``record`` wrote the run's figures
-to ``runs/signoff.csv``. Against the release run of release 1.3 (82479ad):
+to ``runs/signoff.csv``. ``signoff run signoff/chert_cac.toml --release --out
+build/signoff/release -j 6`` then ran on the same build from 18:37:43 UTC,
+beside the checks below, and ended ``SIGNOFF PASS chert_cac: 30 passed; not
+applicable: frozen, antenna, levels, faults``, with ``record`` passing 19 of
+19 items against the figures just written. Against the release run of release 1.3 (82479ad):
 
 =================================== ============== ============== ==========
 Figure                              Release 1.3    Release 1.4    Target

@@ -20,15 +20,16 @@ spare cell clusters framed in magenta. The picture is drawn by
 This is **release 1.4**. It mends two defects of release 1.3. A pixel that
 ends a short line now stops the input at its own transfer, so the word after
 it is no longer accepted early and held through the line's repetition, which
-took that pixel up to 511 cycles past the latency limit (Chert-CAC
-interface, section Frames). `make checks` now runs every check whatever an
+delayed that pixel by up to 511 cycles, past the latency limit of 2584
+(Chert-CAC interface, section Frames). `make checks` now runs every check whatever an
 earlier one returned. The testbench gains the run `short_lines`, which holds
 every pixel of frames with short lines to exactly 2580 cycles. The new RTL is
 a new run of the whole flow (`runs/release_1.4.rst`).
 
 **Release 1.4 is signed off.** Its release run, one clean build of commit
 7c9a1b8 and `make signoff` on that build at commit 6b4268b, which holds the
-build's views, ended SIGNOFF PASS and every project check passed
+build's views, ended SIGNOFF PASS and every project check passed, and
+`signoff run --release` on the same build ended SIGNOFF PASS too
 (`runs/release_1.4.rst`).
 
 `scripts/check_clock_rule.py` is the check that holds the clock nets'
