@@ -281,9 +281,10 @@ throughput                 one input and one output pixel a cycle inside a
                            frame. A word with ``pi_sof`` that ends a packet
                            is read one cycle late, so ``pi_ready`` is low
                            for one cycle two words after it, and columns 0
-                           and 1 of such a frame take 2581 cycles. A header
-                           that cuts a packet is read one cycle late in the
-                           same way.
+                           and 1 of such a frame take 2581 cycles, column 0
+                           2582 cycles where the word before it was read
+                           late too. A header that cuts a packet is read one
+                           cycle late in the same way.
 other words                outside a repetition, flush and drain, every word
                            is accepted one a cycle, including packet words,
                            stray words and the words discarded after a long

@@ -222,11 +222,12 @@ OUT2 at E+13, the port register at E+14 and is transferred at E+15, which
 with the window lag of 2565 gives the 2580 cycles. A word with ``pi_sof``
 that ends a packet (a truncated or overlong packet, or a header that cuts
 one) is the exception. ``PACKET`` and ``PACKET_SKIP`` return to ``IDLE`` on
-it without taking it, so it reaches IN2 at E+2, and columns 0 and 1 of a
-frame that it starts take 2581 cycles. To keep the latency at
-that figure, ``pipe_en`` is computed from the input transfer of the current
-cycle, so ``pi_valid`` has a path into the ``pipe_en`` registers inside
-cac_input.
+it without taking it, so it reaches IN2 at E+2, or at E+3 where the word
+before it was read late too, and columns 0 and 1 of a frame that it starts
+take 2581 cycles, column 0 2582 cycles in the second case. To keep the
+latency at that figure, ``pipe_en`` is computed from the input transfer of
+the current cycle, so ``pi_valid`` has a path into the ``pipe_en`` registers
+inside cac_input.
 
 The fractions that G2 hands to RS1 drive every blend of their window: each
 horizontal fraction twelve and each vertical fraction nine. One register for

@@ -17,20 +17,11 @@ buffers and clock gates black, other cells grey, macros dark grey, and the 25
 spare cell clusters framed in magenta. The picture is drawn by
 `scripts/layout_picture.py` from the final DEF of the release 1.4 run.
 
-This is **release 1.4**. It mends two defects of release 1.3. A pixel that
-ends a short line now stops the input at its own transfer, so the word after
-it is no longer accepted early and held through the line's repetition, which
-delayed that pixel by up to 511 cycles, past the latency limit of 2584
-(Chert-CAC interface, section Frames). `make checks` now runs every check whatever an
-earlier one returned. The testbench gains the run `short_lines`, which holds
-every pixel of frames with short lines to exactly 2580 cycles. The new RTL is
-a new run of the whole flow (`runs/release_1.4.rst`).
-
-**Release 1.4 is signed off.** Its release run, one clean build of commit
-7c9a1b8 and `make signoff` on that build at commit 6b4268b, which holds the
-build's views, ended SIGNOFF PASS and every project check passed, and
-`signoff run --release` on the same build ended SIGNOFF PASS too
-(`runs/release_1.4.rst`).
+This is **release 1.4**, and it is signed off. Its release run, one clean
+build of commit 7c9a1b8 and `make signoff` on that build at commit 6b4268b,
+which holds the build's views, ended SIGNOFF PASS and every project check
+passed, and `signoff run --release` on the same build ended SIGNOFF PASS too.
+Its run record is `runs/release_1.4.rst`.
 
 `scripts/check_clock_rule.py` is the check that holds the clock nets'
 double-spacing rule, since sign-off's routing check holds rule nets to the
@@ -80,15 +71,15 @@ given with spares, which is the judged figure, and without.
 | coverage, lines and branches | >= 90% | 99.0%, 96.7% | whole sign-off run |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | whole sign-off run, and CI |
 | static IR drop | <= 2% per rail | 1.16% (estimate) | whole sign-off run |
-| full-load power | | 61.8 mW, 32.4 mW of it macros (estimate); clock 8.55 mW (release 1.3: 62.1 and 8.70 mW) | whole sign-off run, whole workload run with the macro adders |
+| full-load power | | 61.8 mW, 32.4 mW of it macros (estimate); clock 8.55 mW | whole sign-off run, whole workload run with the macro adders |
 | idle power | <= 15% of full load | 4.3% (1.74 of 40.06 mW) | `scripts/power_ratio.py`, standard cells, typical corner, steady window |
 | half-rate power | <= 60% of full load | 54.2% (21.73 of 40.06 mW); 60.9% over the whole runs with fill and flush, not judged | same script (`runs/half_rate_power.rst`) |
 | timing models against the block's derated timing | within 3 ps, or pessimistic by at most 10 ps | 2,800 arcs at SS and FF in both modes, +0.0 to +2.7 ps, none optimistic; the abstract equal to the GDS |  `make readback` |
 | clock insertion delay | mean at most 380 ps at SS | mean 335.6 ps at SS and 216.4 ps at FF over 10,285 sinks (flops, gates and clones, macro pins) |  `scripts/clock_tree.py` |
 | flop skew at SS | <= 100 ps | 77.4 ps (FF 45.5 ps); no leaf split by the ECO, worst leaf transition 36.0 ps at SS |  `scripts/clock_tree.py` |
-| clock buffer power, steady full load | <= 13.1 mW | 9.07 mW (release 1.3: 9.17 mW); clock gates 1.72 mW (1.80) | `scripts/power_ratio.py`, typical corner |
-| standard-cell power, steady full load | | 40.06 mW (release 1.3: 40.38 mW) | same script |
-| hold buffers on the final layout | <= 1,432 | 783 (release 1.3: 935) |  `scripts/clock_tree.py` |
+| clock buffer power, steady full load | <= 13.1 mW | 9.07 mW; clock gates 1.72 mW | `scripts/power_ratio.py`, typical corner |
+| standard-cell power, steady full load | | 40.06 mW | same script |
+| hold buffers on the final layout | <= 1,432 | 783 |  `scripts/clock_tree.py` |
 
 The sign-off power covers the whole workload run, with 2.0 mW added to each
 line macro and 0.3 mW to the grid macro. The power-ratio script measures the
